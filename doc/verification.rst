@@ -146,7 +146,8 @@ Runs
        stalling at random
      - R1, R2
    * - ``+case=short_runs +dmp=toggle``
-     - runs of 1 to 5 minislots and complementary pilot decisions, with
+     - runs of 1 to 5 minislots and complementary pilot decisions, some of
+       them next to q = 0 or against a prediction far off, with
        ``dmp_ready`` changing every cycle
      - R1, R4, R5
    * - ``+case=frame_end_config +dmp=random +seed=2``
@@ -200,11 +201,13 @@ run signoff/upt.toml --only lock,design,bench,coverage,mutants``, and
    * - bench
      - all 12 runs pass, ``symbol_cycles`` 1,180.1 against 1,390
    * - coverage
-     - passes (lines, branches and toggles at their bars)
+     - passes, with 99.7% of lines and 99.2% of branches
    * - mutants
-     - passes: at least 26 of 30 over all modules and 17 of 20 in control
+     - passes: 29 of 30 caught over all modules and 18 of 20 in control
    * - gatesim on the synthesized netlist
-     - all 12 runs pass from three random starts and from all ones
+     - all 12 runs passed from three random starts and from all ones, before
+       the fourth symbol of ``short_runs`` was added, and have not been run
+       since
    * - gatesim on the final netlist
      - not run, there is no final netlist yet
 
@@ -215,26 +218,48 @@ comparison would show any other latency.
 Surviving mutants
 -----------------
 
-Every survivor of the last draw is listed here until a test catches it.
+Every survivor of the last draw is listed here until a test catches it. The
+fourth symbol of ``short_runs`` was added for the three survivors of the draw
+before, all in the correlator's complementary pilot decisions, and it catches
+them: a Booth row's sign bit inverted in the second decision metric, a held row
+bit of that metric stuck at 1, and the constant of ``run_phase3 + 1`` inverted
+to 0, which stops any decision against R. The three left are below. We
+believe none of them can change a port, and each gives the reason.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why it survives
-   * - map arbiter, bit 26 of the second forwarding register stuck at 0
-     - Cannot be reached from the ports. Each map word is written once a
-       symbol into the free buffer, and its first read comes at least four
-       cycles after the write, outside the two-cycle forwarding window. The
+   * - map arbiter, bit 26 of ``history1_data`` stuck at 0
+     - The register reaches the response or the write-back only through
+       ``forward1`` and ``forward2``, that is, for a request taken one or two
+       cycles after a write to the same map word. The symbol writer is the
+       only writer, and it writes each word of the free buffer once a symbol.
+       The sequencer and the walk read only the full buffer, and a buffer
+       turns full only after its last map write has been taken. The first
+       read then comes at least four cycles after that write, because the
+       arbiter refuses a take while the write is in its third stage. The
        smallest gap over the twelve runs is 106 cycles.
-   * - second decision metric, a Booth row's sign pattern and a held row bit
-     - The chosen samples in ``short_runs`` make the first used pilot of a
-       minislot a complementary pilot whose decision turns on low bits of the
-       reference, but never the second. A case with such a pilot second in its
-       minislot is the next step.
-   * - sequencer, ``pilot_tap_empty`` and ``head_run_start`` stuck, and the
-       correlator's ``run_phase3 + 1`` constant
-     - Not analysed yet. The control draw still passes (17 of 20).
+   * - sequencer, ``pilot_tap_empty`` stuck at 0 in ``tap_in_head``
+     - With the tap queue empty, its head is a stale slot, and the mutant
+       matters only if that slot's word tag equals the word of the minislot
+       waiting. Tags count from 0 at each symbol start, so within a symbol a
+       stale slot holds word w − 3 while word w is awaited, and never
+       matches. Only slots 0 to 2 can still hold a word of the previous
+       symbol, at the start of a symbol. There the tap reads for words 0 to 2
+       are issued at the start, behind at most the two data pass reads, and
+       take one pass through the tap arbiter. The samples of a minislot in
+       those words need a map read through another arbiter, the entry queue
+       and a buffer read after it, so the word is always there first.
+   * - sequencer, ``head_run_start`` stuck at 1 for ``feed_seed_even``
+     - Only ``feed_seed_even`` is reloaded at every minislot. The even lane
+       reads its seed only at ``lane_run_start``, which is raised for a run
+       start, where the value is right anyway, and for an excluded minislot.
+       An excluded minislot is equalized with a zero tap, sends zeros with
+       weight 0, updates no tap and moves no fine loop, and the minislot after
+       it starts a run or is excluded too, so the wrong seed never leaves the
+       lane.
 
 Not covered here: scan shift (``scan_en`` stays 0), which needs a shift
 simulation of its own once chains are stitched, and any internal arbitration

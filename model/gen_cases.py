@@ -472,9 +472,11 @@ def decoded_minislots(beats):
     return minislots
 
 
-def phase_sums(probe, channel, user, first, minislots):
+def phase_sums(probe, channel, user, first, minislots, reference_decides=True):
     """Phase sums A(j) of a run that starts at minislot first, over the
-    (samples, kinds) pairs given, under the state that the probe holds."""
+    (samples, kinds) pairs given, under the state that the probe holds.
+    Without reference_decides, every complementary pilot is decided by the
+    prediction alone."""
     polarity = probe.polarity[channel]
     total = (0, 0)
     sums = []
@@ -488,7 +490,7 @@ def phase_sums(probe, channel, user, first, minislots):
             residual = model.cmul(samples[i], combined, 14)
             if kinds[i] == model.KIND_PILOT:
                 negative = (polarity >> ((8 * m + i) % 32)) & 1
-            elif j >= 3 and used_through[j - 3]:
+            elif reference_decides and j >= 3 and used_through[j - 3]:
                 reference = model.normalize(*sums[j - 3], 16)
                 negative = residual[0] * reference[0] + residual[1] * reference[1] < 0
             else:
@@ -577,6 +579,87 @@ def fine_reference_run(case, user, length, side, kinds, part):
                   adjust=noting_first(steps.get(j))) for j in range(length)]
     slots[length - 5].pilot_scale = 1.3
     return slots
+
+
+def edge_second_run(case, user, length, first_sign):
+    """A run of minislots that each start with a pilot and carry a
+    complementary pilot second. From j = 3 on, the complementary sample is
+    picked so that its metric q against R = A(j-3) is the smallest that has
+    the wanted sign, and the sign alternates from minislot to minislot."""
+    kinds = [1, 0, 0, 0, 2, 0, 0, 0]
+    channel = case.links[user].channel
+    first = {}
+
+    def place(probe, beats, m, samples):
+        first.setdefault("m", m)
+        j = m - first["m"]
+        if j < 3:
+            return samples
+        earlier = decoded_minislots(beats)[first["m"]:m]
+        reference = model.normalize(*phase_sums(probe, channel, user, first["m"], earlier)[j - 3], 16)
+        combined = residual_coefficient(probe, channel, user, m)
+        positive = (j % 2 == 0) == (first_sign > 0)
+        side = math.pi / 2 if positive else -math.pi / 2
+        target = (16384 * cmath.exp(1j * (math.atan2(reference[1], reference[0]) + side))
+                  / (complex(*combined) / 16384))
+        centre = (int(round(target.real)), int(round(target.imag)))
+        best = None
+        for offset in nearby(48):
+            sample = (centre[0] + offset[0], centre[1] + offset[1])
+            residual = model.cmul(sample, combined, 14)
+            metric = residual[0] * reference[0] + residual[1] * reference[1]
+            if (metric >= 0) == positive and (best is None or abs(metric) < best[0]):
+                best = (abs(metric), sample)
+        if best is None or best[0] >= 1 << 15:
+            raise SystemExit("short_runs: no complementary sample of user %d lies next to R" % user)
+        return samples[:4] + [best[1]] + samples[5:]
+
+    order = case.links[user].order
+    return [Slot(user, order, kinds=list(kinds), adjust=place) for _ in range(length)]
+
+
+def add_edge_symbol(case):
+    """A fourth symbol, on channel 9, for the decisions that turn on R. User
+    60 starts about 150 degrees off and sends pilots in its first three
+    minislots and complementary pilots in its last four, so R and the
+    prediction alone decide them differently. Users 61 and 62 carry a
+    complementary pilot second in every minislot, set almost exactly at 90
+    degrees from R from their fourth minislot on."""
+    pilot_pilot = [1, 0, 0, 0, 1, 0, 0, 0]
+    comp_comp = [2, 0, 0, 0, 2, 0, 0, 0]
+    channel = 9
+    far_user = 60
+    edge_users = {61: 1, 62: -1}
+    rng = case.rng
+    case.add_channel(channel, fixed_pattern(pilot_pilot))
+    for user in [far_user] + list(edge_users):
+        case.add_user(user, channel, rng.randrange(2, 9), rng.uniform(-6000, 6000), rng.uniform(-10, 10),
+                      rng.uniform(-300, 300))
+
+    case.configure_polarity([channel])
+    case.configure_taps(channel, 0, 27)
+    case.configure_states(list(edge_users))
+    link = case.links[far_user]
+    case.write(model.TARGET_LOOP_STATE, far_user,
+               [state_item(model.wrap16(int(round(link.theta)) + 27000), 0, int(round(link.tau)), 0)])
+
+    order = link.order
+    slots = [Slot(far_user, order, kinds=list(kinds)) for kinds in [pilot_pilot] * 3 + [comp_comp] * 4]
+    for user, sign in edge_users.items():
+        slots += edge_second_run(case, user, 10, sign)
+    probe = model.run_lines(case.lines)
+    case.symbol(channel, slots)
+
+    # Every complementary pilot of user 60 must be decided the other way by the prediction alone
+    beats = [data for _, data in case.lines[-4 * len(slots):]]
+    minislots = decoded_minislots(beats)[:7]
+    by_reference = phase_sums(probe, channel, far_user, 0, minislots)
+    by_prediction = phase_sums(probe, channel, far_user, 0, minislots, reference_decides=False)
+    for j in range(3, 7):
+        apart = [b - a - (d - c) for a, b, c, d in zip(by_reference[j - 1], by_reference[j],
+                                                       by_prediction[j - 1], by_prediction[j])]
+        if max(map(abs, apart)) < 8192:
+            raise SystemExit("short_runs: R and the prediction agree on minislot %d of user %d" % (j, far_user))
 
 
 def short_runs():
@@ -688,6 +771,8 @@ def short_runs():
     if not (far["phase_valid"] and far["slope_valid"]
             and abs(far["error_theta"]) > 16384 and far["error_tau"] in (-32768, 32767)):
         raise SystemExit("short_runs: user %d measured %d and %d" % (far_user, far["error_theta"], far["error_tau"]))
+
+    add_edge_symbol(case)
     return case
 
 
