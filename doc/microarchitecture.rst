@@ -254,8 +254,19 @@ and B in the next. The correlator therefore lets a run's last minislot leave its
 queue only if the previous cycle's minislot was not a last one, so runs end at
 least two cycles apart. This costs nothing in practice, because every run also
 needs a loop-state read and a write, which take three macro slots.
-The loop filter holds 12 runs in flight, enough for a run every 4 cycles
-(238 one-minislot users). The loop filter writes
+
+From its fourth minislot on, a minislot is decided against the narrowed sum of the
+minislot three back in its run. That sum is formed in stage 12, narrowed and written
+into a three-entry history at the end of stage 13, and read in stage 8, with the
+write of the same cycle forwarded. The correlator therefore lets such a minislot
+leave its queue no earlier than five cycles after the minislot three back, so a
+run passes at most three minislots in five cycles. While the data pass runs, the
+pilot pass gets a buffer cycle only every other cycle anyway. The CORDIC does one
+iteration a stage, and the angles leave 16 cycles after the sums arrive.
+The loop filter holds 12 runs in flight, which was derived as enough for a run
+every 4 cycles (238 one-minislot users) before the CORDIC took one iteration a
+stage. Each run now stays 7 cycles longer, and the figure has not been derived
+again. The workload run still meets its cycle count with it. The loop filter writes
 only the user's half of the word, which the arbiter merges. A run whose user still
 has an update in flight waits for it. Updated states go, in run order, into a seed
 queue from which the data pass takes each run's (θ', τ').

@@ -1,7 +1,7 @@
 // Angles of a run's phase sum A and slope sum B through one CORDIC.
 // A enters the CORDIC in the cycle it arrives and B, held in a register, in the next
 // cycle, so runs must arrive at least two cycles apart. The angles leave together when
-// the CORDIC gives beta, 10 cycles after the sums arrived.
+// the CORDIC gives beta, 16 cycles after the sums arrived.
 module upt_angle_extractor #(
     parameter TAG_WIDTH = 8
 ) (

@@ -1,8 +1,8 @@
-// Vectoring CORDIC, angle of (x, y) as a 16-bit phase. Latency 9 cycles, one vector per cycle.
+// Vectoring CORDIC, angle of (x, y) as a 16-bit phase. Latency 15 cycles, one vector per cycle.
 //
 // The first stage shifts x and y right by the least amount that brings both
 // into 18 bits. The second moves the vector into the right half plane (x and
-// y negated, angle started at 32,768). Stages 3 to 8 each do two of the
+// y negated, angle started at 32,768). Stages 3 to 14 each do one of the
 // iterations 0 to 11 in 20 bits, turning the vector towards the x axis and
 // summing the turns, and the last stage does iterations 12 and 13, of which
 // the second needs only the sign of y.
@@ -26,8 +26,8 @@ module upt_cordic #(
     localparam integer WIDTH = 20;
     localparam integer NORMAL = 18;
     localparam integer LARGEST_SHIFT = INPUT_WIDTH - NORMAL;
-    localparam integer STAGES = 6;
-    localparam integer ITERATIONS = 2 * STAGES;
+    localparam integer STAGES = 12;
+    localparam integer ITERATIONS = STAGES;
 
     function [15:0] arctangent;
         input integer step;
@@ -140,7 +140,7 @@ module upt_cordic #(
     assign valid_chain[0] = valid_first;
     assign tag_chain[0 +: TAG_WIDTH] = tag_first;
 
-    // Stages 3 to 8: iterations 0 to 11, two a stage
+    // Stages 3 to 14: iterations 0 to 11, one a stage
     genvar step;
     generate
         for (step = 0; step < STAGES; step = step + 1) begin : iteration
@@ -148,14 +148,8 @@ module upt_cordic #(
             wire signed [WIDTH-1:0] y = y_chain[step*WIDTH +: WIDTH];
             wire [15:0] z = z_chain[step*16 +: 16];
             wire up = ~y[WIDTH-1];
-            wire signed [WIDTH-1:0] x_shifted = x >>> (2 * step);
-            wire signed [WIDTH-1:0] y_shifted = y >>> (2 * step);
-            wire signed [WIDTH-1:0] x_middle = up ? x + y_shifted : x - y_shifted;
-            wire signed [WIDTH-1:0] y_middle = up ? y - x_shifted : y + x_shifted;
-            wire [15:0] z_middle = up ? z + arctangent(2 * step) : z - arctangent(2 * step);
-            wire up_middle = ~y_middle[WIDTH-1];
-            wire signed [WIDTH-1:0] x_middle_shifted = x_middle >>> (2 * step + 1);
-            wire signed [WIDTH-1:0] y_middle_shifted = y_middle >>> (2 * step + 1);
+            wire signed [WIDTH-1:0] x_shifted = x >>> step;
+            wire signed [WIDTH-1:0] y_shifted = y >>> step;
 
             reg [WIDTH-1:0]     x_next;
             reg [WIDTH-1:0]     y_next;
@@ -165,9 +159,9 @@ module upt_cordic #(
 
             always @(posedge clk) begin
                 if (enable) begin
-                    x_next <= up_middle ? x_middle + y_middle_shifted : x_middle - y_middle_shifted;
-                    y_next <= up_middle ? y_middle - x_middle_shifted : y_middle + x_middle_shifted;
-                    z_next <= up_middle ? z_middle + arctangent(2 * step + 1) : z_middle - arctangent(2 * step + 1);
+                    x_next <= up ? x + y_shifted : x - y_shifted;
+                    y_next <= up ? y - x_shifted : y + x_shifted;
+                    z_next <= up ? z + arctangent(step) : z - arctangent(step);
                     tag_next <= tag_chain[step*TAG_WIDTH +: TAG_WIDTH];
                 end
             end
@@ -188,7 +182,7 @@ module upt_cordic #(
         end
     endgenerate
 
-    // Stage 9: iterations 12 and 13
+    // Stage 15: iterations 12 and 13
     wire signed [WIDTH-1:0] x_last = x_chain[STAGES*WIDTH +: WIDTH];
     wire signed [WIDTH-1:0] y_last = y_chain[STAGES*WIDTH +: WIDTH];
     wire [15:0] z_last = z_chain[STAGES*16 +: 16];

@@ -74,13 +74,19 @@ module upt_lane #(
     // Stage 1: phase
     reg  [21:0] accumulator;
     reg  [15:0] fine;
+    reg  [15:0] fine_step;
     reg  [15:0] phase_1;
 
     // The accumulator holds the phase plus 32, so rounding to 16 bits is a bit select. The fine
-    // correction joins the step in a carry-save row, so the phase needs only one carry chain.
+    // correction is f plus the step still waiting to enter it. Both join the phase step in
+    // carry-save rows, so the phase needs only one carry chain.
     wire [21:0] fine_high = {fine, 6'd0};
-    wire [21:0] phase_sum = accumulator ^ in_step ^ fine_high;
-    wire [21:0] phase_carry = ((accumulator & in_step) | (accumulator & fine_high) | (in_step & fine_high)) << 1;
+    wire [21:0] fine_step_high = {fine_step, 6'd0};
+    wire [21:0] partial_sum = accumulator ^ in_step ^ fine_high;
+    wire [21:0] partial_carry = ((accumulator & in_step) | (accumulator & fine_high) | (in_step & fine_high)) << 1;
+    wire [21:0] phase_sum = partial_sum ^ partial_carry ^ fine_step_high;
+    wire [21:0] phase_carry = ((partial_sum & partial_carry) | (partial_sum & fine_step_high)
+                            | (partial_carry & fine_step_high)) << 1;
     // Bits 5:0 only carry into the phase.
     // verilator lint_off UNUSEDSIGNAL
     wire [21:0] continued = phase_sum + phase_carry;
@@ -225,19 +231,20 @@ module upt_lane #(
 
     function integer levels_for;
         input integer rows;
+        input integer left;
         integer count;
         begin
             count = rows;
             levels_for = 0;
-            while (count > 2) begin
+            while (count > left) begin
                 count = 2 * (count / 3) + count % 3;
                 levels_for = levels_for + 1;
             end
         end
     endfunction
 
-    localparam integer DETECTOR_LEVELS = levels_for(DETECTOR_ROWS);
-    localparam integer DETECTOR_TREE = base_at(DETECTOR_LEVELS) + 2;
+    localparam integer DETECTOR_LEVELS = levels_for(DETECTOR_ROWS, 3);
+    localparam integer DETECTOR_TREE = base_at(DETECTOR_LEVELS) + 3;
 
     wire [15:0] real_sample_7 = equalized_7[15:0];
     wire [15:0] imag_sample_7 = equalized_7[31:16];
@@ -304,44 +311,43 @@ module upt_lane #(
         end
     endgenerate
 
+    // The tree stops at three rows, which stage 9 adds.
     reg [DETECTOR_WIDTH-1:0] detector_sum_8;
     reg [DETECTOR_WIDTH-1:0] detector_carry_8;
+    reg [DETECTOR_WIDTH-1:0] detector_rest_8;
 
     always @(posedge clk) begin
         detector_sum_8 <= detector_tree[base_at(DETECTOR_LEVELS) * DETECTOR_WIDTH +: DETECTOR_WIDTH];
         detector_carry_8 <= detector_tree[(base_at(DETECTOR_LEVELS) + 1) * DETECTOR_WIDTH +: DETECTOR_WIDTH];
+        detector_rest_8 <= detector_tree[(base_at(DETECTOR_LEVELS) + 2) * DETECTOR_WIDTH +: DETECTOR_WIDTH];
     end
 
-    // Stage 9: phase detector sum and loop gain
-    // scaled is 2 pd / 2^fine_shift, so rnd(pd, fine_shift) is (scaled + 1) / 2. We keep the low
-    // 17 bits and flag the two ranges in which the result saturates.
-    wire [DETECTOR_WIDTH-1:0] detector = detector_sum_8 + detector_carry_8;
-    wire signed [DETECTOR_WIDTH+8:0] scaled = $signed({detector, 9'd0}) >>> fine_shift;
-    reg  [16:0] scaled_9;
-    reg         delta_high_9;
-    reg         delta_low_9;
+    // Stage 9: phase detector sum
+    reg [DETECTOR_WIDTH-1:0] detector_9;
 
     always @(posedge clk) begin
-        scaled_9 <= scaled[16:0];
-        delta_high_9 <= (scaled >= 34'sd65535);
-        delta_low_9 <= (scaled < -34'sd65537);
+        detector_9 <= detector_sum_8 + detector_carry_8 + detector_rest_8;
     end
 
-    // Stage 10: fine phase accumulate
-    // (scaled + 1) / 2 is scaled / 2 plus the bit shifted out. f + 2^15 - 1 and f + 2^15 cover
-    // the saturated cases.
-    wire [15:0] fine_sum = fine + scaled_9[16:1] + {15'd0, scaled_9[0]};
-    wire [15:0] fine_high_limit = fine + 16'h7fff;
-    wire [15:0] fine_low_limit = fine ^ 16'h8000;
-    wire [15:0] fine_next = delta_high_9 ? fine_high_limit
-                          : delta_low_9 ? fine_low_limit
-                          : fine_sum;
+    // Stage 10: loop gain
+    // scaled is 2 pd / 2^fine_shift, so rnd(pd, fine_shift) is (scaled + 1) / 2, that is
+    // scaled / 2 plus the bit shifted out. 2^15 - 1 and 2^15 cover the saturated cases.
+    wire signed [DETECTOR_WIDTH+8:0] scaled = $signed({detector_9, 9'd0}) >>> fine_shift;
+    wire        delta_high = (scaled >= 34'sd65535);
+    wire        delta_low = (scaled < -34'sd65537);
+    wire [15:0] delta = delta_high ? 16'h7fff
+                      : delta_low ? 16'h8000
+                      : scaled[16:1] + {15'd0, scaled[0]};
 
+    // The step waits a cycle before it enters f. Until then the phase adds it beside f, so the
+    // correction that subcarrier n + 10 sees is the same as if f took it at once.
     always @(posedge clk) begin
         if (run_start) begin
+            fine_step <= 16'd0;
             fine <= 16'd0;
-        end else if (alive[9]) begin
-            fine <= fine_next;
+        end else begin
+            fine_step <= alive[9] ? delta : 16'd0;
+            fine <= fine + fine_step;
         end
     end
 

@@ -1,7 +1,8 @@
 // Loop filter: second-order phase and delay loops, one update per run.
-// A run start takes a slot and reads its user's half of the loop-state word. The answer
-// gives the pilot correlator the predicted phase and delay and stays in the slot until the
-// run's angles arrive, when the update pipeline writes the new state back into the slot.
+// A run start takes a slot and reads its user's half of the loop-state word. The answer,
+// held for a cycle, gives the pilot correlator the predicted phase and delay and stays in
+// the slot until the run's angles arrive, when the update pipeline writes the new state
+// back into the slot.
 // Slots leave in run order through a masked write of the user's half, and the new phase
 // and delay enter the seed queue on the cycle that write is taken. Several runs are in
 // flight at once, but never two of one user, so each read sees the previous update.
@@ -121,8 +122,30 @@ module upt_loop_filter #(
     // Read answers and the prediction for the correlator
     wire        answer_half = slot_user[answer_pointer][0];
     wire [63:0] answer_state = answer_half ? state_rsp_data[127:64] : state_rsp_data[63:0];
-    wire [15:0] predicted_theta = answer_state[15:0] + answer_state[31:16];
-    wire [16:0] predicted_tau_sum = {answer_state[47], answer_state[47:32]} + {answer_state[63], answer_state[63:48]};
+
+    // The answer is held for a cycle before the prediction is formed, which keeps the
+    // arbiter's forwarding off the prediction's adders. It counts as due until then.
+    reg                 answer_valid;
+    reg [63:0]          answer_held;
+    reg [SLOT_BITS-1:0] answer_slot;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            answer_valid <= 1'b0;
+        end else begin
+            answer_valid <= state_rsp_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (state_rsp_valid) begin
+            answer_held <= answer_state;
+            answer_slot <= answer_pointer;
+        end
+    end
+
+    wire [15:0] predicted_theta = answer_held[15:0] + answer_held[31:16];
+    wire [16:0] predicted_tau_sum = {answer_held[47], answer_held[47:32]} + {answer_held[63], answer_held[63:48]};
     wire [15:0] predicted_tau = (predicted_tau_sum[16:15] == 2'b01) ? 16'h7fff
                               : (predicted_tau_sum[16:15] == 2'b10) ? 16'h8000 : predicted_tau_sum[15:0];
     wire        predict_empty;
@@ -131,7 +154,7 @@ module upt_loop_filter #(
     upt_register_fifo #(.WIDTH(32), .DEPTH(PREDICT_DEPTH), .POINTER(2)) predictions (
         .clk       (clk),
         .reset     (reset),
-        .push      (state_rsp_valid),
+        .push      (answer_valid),
         .push_data ({predicted_tau, predicted_theta}),
         .pop       (predict_ready),
         .head      (predict_head),
@@ -366,8 +389,8 @@ module upt_loop_filter #(
         if (admit) begin
             slot_user[allocate_pointer] <= start_user;
         end
-        if (state_rsp_valid) begin
-            slot_state[answer_pointer] <= answer_state;
+        if (answer_valid) begin
+            slot_state[answer_slot] <= answer_held;
         end
         if (update_done) begin
             slot_state[u8_slot] <= {u8_tau_integral, u8_tau, u8_theta_integral, new_theta};
@@ -408,7 +431,7 @@ module upt_loop_filter #(
                 drain_pointer <= next_slot(drain_pointer);
             end
             unread_count <= unread_count + {{SLOT_BITS{1'b0}}, admit} - {{SLOT_BITS{1'b0}}, read_taken};
-            answers_due <= answers_due + {{SLOT_BITS{1'b0}}, read_taken} - {{SLOT_BITS{1'b0}}, state_rsp_valid};
+            answers_due <= answers_due + {{SLOT_BITS{1'b0}}, read_taken} - {{SLOT_BITS{1'b0}}, answer_valid};
         end
     end
 

@@ -608,16 +608,21 @@ module upt_pass_sequencer (
   reg  [7:0]  seed_minislot_q;
   reg  [15:0] product_phase_q;
   reg  [15:0] product_delay_q;
-  reg  [18:0] delay_product;
+  reg  [18:0] delay_product_low;
+  reg  [14:0] delay_product_high;
   reg  [21:0] next_seed_even;
   reg  [21:0] next_seed_odd;
   reg  [21:0] next_step;
 
   // Only bits [18:0] of the product survive the shift by three and the wrap at
-  // 2^22, and those come out right from the sign-extended delay.
-  wire [18:0] delay_times_minislot = {{3{seed_delay_q[15]}}, seed_delay_q} * {11'd0, seed_minislot_q};
+  // 2^22, and those come out right from the sign-extended delay. The product is
+  // taken in two halves of the minislot number, which the seed sums then add.
+  wire [18:0] delay_times_low = {{3{seed_delay_q[15]}}, seed_delay_q} * {15'd0, seed_minislot_q[3:0]};
+  wire [14:0] delay_times_high = seed_delay_q[14:0] * {11'd0, seed_minislot_q[7:4]};
   wire [21:0] delay_extended = {{6{product_delay_q[15]}}, product_delay_q};
-  wire [21:0] seed_even = {product_phase_q, 6'd0} + {delay_product, 3'd0};
+  wire [21:0] seed_even = {product_phase_q, 6'd0} + {delay_product_low, 3'd0} + {delay_product_high, 7'd0};
+  wire [21:0] seed_odd = {product_phase_q, 6'd0} + {delay_product_low, 3'd0} + {delay_product_high, 7'd0}
+                       + delay_extended;
 
   always @(posedge clk) begin
     if (reset | start | descriptor_pop) begin
@@ -633,9 +638,10 @@ module upt_pass_sequencer (
     seed_minislot_q <= head_data_minislot;
     product_phase_q <= seed_phase_q;
     product_delay_q <= seed_delay_q;
-    delay_product <= delay_times_minislot;
+    delay_product_low <= delay_times_low;
+    delay_product_high <= delay_times_high;
     next_seed_even <= seed_even;
-    next_seed_odd <= seed_even + delay_extended;
+    next_seed_odd <= seed_odd;
     next_step <= {delay_extended[20:0], 1'b0};
   end
 

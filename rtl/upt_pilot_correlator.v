@@ -1,12 +1,12 @@
 // Pilot correlator: running pilot sums of each run and their angles.
 // A minislot enters with its first two pilots picked out. The first minislot of a run
 // asks the loop filter for the run's predicted state, and the queue holds the minislot
-// until that prediction arrives. Behind the queue, one minislot a cycle, the tap is
+// until that prediction arrives. Behind the queue, one minislot a cycle at most, the tap is
 // combined with the predicted rotation at the minislot's centre, the pilots are equalized
 // with it, and the complementary pilots are decided against the run's sum from three
-// minislots back (or by the prediction alone early in the run). At the run's last
-// minislot both sums pass their energy gates and go through the angle extractor, whose
-// angles leave for the loop filter in run order.
+// minislots back (or by the prediction alone early in the run), which allows a run three
+// minislots in five cycles. At the run's last minislot both sums pass their energy gates
+// and go through the angle extractor, whose angles leave for the loop filter in run order.
 module upt_pilot_correlator #(
     parameter QUEUE_DEPTH = 2
 ) (
@@ -19,7 +19,10 @@ module upt_pilot_correlator #(
     output wire         pilot_ready,
     input  wire [31:0]  pilot_first_sample,
     input  wire [31:0]  pilot_second_sample,
+    // Bits [12:9] and [31:29] of the entry are zero.
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [31:0]  pilot_entry,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [31:0]  pilot_tap,
     input  wire [7:0]   pilot_minislot,
     input  wire         pilot_first,
@@ -51,31 +54,35 @@ module upt_pilot_correlator #(
 );
 
     // Pick the first two pilots of the minislot
-    reg       first_found;
-    reg       second_found;
-    reg [2:0] first_index;
-    reg [2:0] second_index;
-    integer   i;
+    // Kinds 1 and 2 are pilots. The picks are one-hot, so the kind and polarity of each pilot
+    // are AND-OR selects. Without a pilot the pick falls back to subcarrier 0.
+    wire [7:0] pilot_here;
+    wire [7:0] pilot_kind_one;
+    wire [8:0] seen_one;
+    wire [8:0] seen_two;
+    wire [7:0] polarity_bits = pilot_polarity[8*pilot_minislot[1:0] +: 8];
 
-    always @(*) begin
-        first_found = 1'b0;
-        second_found = 1'b0;
-        first_index = 3'd0;
-        second_index = 3'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            if ((pilot_entry[13+2*i] ^ pilot_entry[14+2*i]) & first_found & ~second_found) begin
-                second_found = 1'b1;
-                second_index = i[2:0];
-            end
-            if ((pilot_entry[13+2*i] ^ pilot_entry[14+2*i]) & ~first_found) begin
-                first_found = 1'b1;
-                first_index = i[2:0];
-            end
+    assign seen_one[0] = 1'b0;
+    assign seen_two[0] = 1'b0;
+
+    genvar position;
+    generate
+        for (position = 0; position < 8; position = position + 1) begin : pilot_scan
+            assign pilot_here[position] = pilot_entry[13+2*position] ^ pilot_entry[14+2*position];
+            assign pilot_kind_one[position] = pilot_entry[13+2*position] & ~pilot_entry[14+2*position];
+            assign seen_one[position+1] = seen_one[position] | pilot_here[position];
+            assign seen_two[position+1] = seen_two[position] | (seen_one[position] & pilot_here[position]);
         end
-    end
+    endgenerate
 
-    wire [1:0] first_kind = pilot_entry[13 + 2*first_index +: 2];
-    wire [1:0] second_kind = pilot_entry[13 + 2*second_index +: 2];
+    wire [7:0] first_pick = pilot_here & ~seen_one[7:0];
+    wire [7:0] second_pick = pilot_here & seen_one[7:0] & ~seen_two[7:0];
+    wire       first_found = seen_one[8];
+    wire       second_found = seen_two[8];
+    wire       first_is_one = first_found ? |(first_pick & pilot_kind_one) : pilot_kind_one[0];
+    wire       second_is_one = second_found ? |(second_pick & pilot_kind_one) : pilot_kind_one[0];
+    wire       first_polarity = first_found ? |(first_pick & polarity_bits) : polarity_bits[0];
+    wire       second_polarity = second_found ? |(second_pick & polarity_bits) : polarity_bits[0];
 
     // Input stage, which also hands the run start to the loop filter
     reg         c0_valid;
@@ -129,8 +136,8 @@ module upt_pilot_correlator #(
             c0_user <= pilot_entry[8:0];
             c0_minislot <= pilot_minislot;
             c0_used <= {second_found, first_found};
-            c0_pilot <= {second_kind == 2'd1, first_kind == 2'd1};
-            c0_sign <= {pilot_polarity[{pilot_minislot[1:0], second_index}], pilot_polarity[{pilot_minislot[1:0], first_index}]};
+            c0_pilot <= {second_is_one, first_is_one};
+            c0_sign <= {second_polarity, first_polarity};
             c0_first_sample <= pilot_first_sample;
             c0_second_sample <= pilot_second_sample;
             c0_tap <= pilot_tap;
@@ -169,8 +176,14 @@ module upt_pilot_correlator #(
     // A run's last minislot never leaves right behind another, which keeps runs two cycles
     // apart at the angle extractor. Runs are paced by the loop-state reads and writes anyway.
     reg last_popped;
+    reg [18:1] s_valid;
 
-    assign pop = ~queue_empty & (~head_first | predict_valid) & ~(head_last & last_popped);
+    // A minislot that decides against the sum from three minislots back leaves at least five
+    // cycles after that minislot, because the narrowed sum is stored at the end of stage 13
+    // and read in stage 8. Within a run this allows three minislots in five cycles.
+    wire history_wait;
+
+    assign pop = ~queue_empty & (~head_first | predict_valid) & ~(head_last & last_popped) & ~history_wait;
     assign predict_ready = pop & head_first;
 
     always @(posedge clk) begin
@@ -190,6 +203,9 @@ module upt_pilot_correlator #(
 
     wire [1:0]  entry_phase3 = head_first ? 2'd0 : (run_phase3 == 2'd2) ? 2'd0 : run_phase3 + 2'd1;
     wire        entry_beyond3 = ~head_first & (run_beyond3 | (run_phase3 == 2'd2));
+
+    assign history_wait = entry_beyond3 & ((s_valid[1] & s_valid[2] & (s_valid[3] | s_valid[4]))
+                                         | (s_valid[3] & s_valid[4] & (s_valid[1] | s_valid[2])));
     wire [15:0] entry_theta = head_first ? predict_phase : run_theta;
     wire [15:0] entry_delay = head_first ? predict_delay : run_delay;
     wire [7:0]  entry_first_minislot = head_first ? head_minislot : run_first_minislot;
@@ -205,7 +221,6 @@ module upt_pilot_correlator #(
     end
 
     // Decision pipeline, one minislot a cycle from the queue
-    reg [18:1] s_valid;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -331,15 +346,29 @@ module upt_pilot_correlator #(
         .product (second_residual)
     );
 
-    // Stages 9 and 10: metrics against A(j-3). Minislot j reads the reference that j-3 wrote
-    // at the end of its stage 11, at least one cycle earlier, because minislots enter
-    // stage 9 at most one a cycle.
-    reg [31:0] history_reference [0:2];
+    // Stages 9 and 10: metrics against A(j-3)
+    // The reference is read in stage 8. A write of the same entry in that cycle is forwarded.
+    // The three entries are plain registers, which keeps synthesis from moving the read
+    // select behind the stage register.
+    reg [95:0] history_reference;
     reg [2:0]  history_used;
+    reg [31:0] s9_reference;
+    reg        s9_history_used;
 
-    wire [1:0]  s9_phase3 = s9_flags[11:10];
+    wire [1:0]  s8_phase3 = s8_flags[11:10];
+    wire        history_forward;
+    wire [31:0] narrowed_sum;
+    wire        s13_any_used_flag;
+
+    always @(posedge clk) begin
+        s9_reference <= history_forward ? narrowed_sum
+                      : (s8_phase3 == 2'd2) ? history_reference[95:64]
+                      : (s8_phase3 == 2'd1) ? history_reference[63:32] : history_reference[31:0];
+        s9_history_used <= history_forward ? s13_any_used_flag : history_used[s8_phase3];
+    end
+
     wire        s9_beyond3 = s9_flags[9];
-    wire        s9_use_history = s9_beyond3 & history_used[s9_phase3];
+    wire        s9_use_history = s9_beyond3 & s9_history_used;
     wire        first_positive;
     wire        second_positive;
 
@@ -347,7 +376,7 @@ module upt_pilot_correlator #(
         .clk           (clk),
         .enable        (1'b1),
         .sample        (first_residual),
-        .narrowed_sum  (history_reference[s9_phase3]),
+        .narrowed_sum  (s9_reference),
         .positive      (first_positive)
     );
 
@@ -355,7 +384,7 @@ module upt_pilot_correlator #(
         .clk           (clk),
         .enable        (1'b1),
         .sample        (second_residual),
-        .narrowed_sum  (history_reference[s9_phase3]),
+        .narrowed_sum  (s9_reference),
         .positive      (second_positive)
     );
 
@@ -372,7 +401,7 @@ module upt_pilot_correlator #(
         s11_residuals <= s10_residuals;
     end
 
-    // Stage 11: decide, sum the minislot and extend A
+    // Stage 11: decide and sum the minislot
     wire        s11_first = s11_flags[19];
     wire [1:0]  s11_used = s11_flags[17:16];
     wire [1:0]  s11_pilot = s11_flags[15:14];
@@ -396,73 +425,108 @@ module upt_pilot_correlator #(
     wire second_real_carry = s11_used[1] & second_negate & (s11_second_residual[15:0] != 16'h8000);
     wire second_imag_carry = s11_used[1] & second_negate & (s11_second_residual[31:16] != 16'h8000);
 
-    reg  [51:0] run_sum;
     reg         run_used;
-    wire [25:0] base_real = s11_first ? 26'd0 : run_sum[25:0];
-    wire [25:0] base_imag = s11_first ? 26'd0 : run_sum[51:26];
+    wire        used_through = (~s11_first & run_used) | (|s11_used);
 
     wire [16:0] minislot_real = {first_real[15], first_real} + {second_real[15], second_real}
                               + {16'd0, first_real_carry} + {16'd0, second_real_carry};
     wire [16:0] minislot_imag = {first_imag[15], first_imag} + {second_imag[15], second_imag}
                               + {16'd0, first_imag_carry} + {16'd0, second_imag_carry};
-    wire [25:0] sum_real = base_real + {{10{first_real[15]}}, first_real} + {{10{second_real[15]}}, second_real}
-                         + {25'd0, first_real_carry} + {25'd0, second_real_carry};
-    wire [25:0] sum_imag = base_imag + {{10{first_imag[15]}}, first_imag} + {{10{second_imag[15]}}, second_imag}
-                         + {25'd0, first_imag_carry} + {25'd0, second_imag_carry};
-    wire        used_through = (~s11_first & run_used) | (|s11_used);
-
-    // R = A(j) narrowed to 16 bits by the least arithmetic shift that fits both parts. A
-    // stays within +/-2^24, so a shift of 10 always fits. The shift is done here, on the
-    // way into the history, to keep it off the path of the metric products.
-    wire [9:0]  narrowed_fits;
-    reg  [31:0] narrowed_sum;
-    integer     shift;
-
-    genvar b;
-    generate
-        for (b = 0; b < 10; b = b + 1) begin : narrowed_range
-            assign narrowed_fits[b] = ((sum_real[25:15+b] == {(11-b){1'b0}}) | (sum_real[25:15+b] == {(11-b){1'b1}}))
-                                    & ((sum_imag[25:15+b] == {(11-b){1'b0}}) | (sum_imag[25:15+b] == {(11-b){1'b1}}));
-        end
-    endgenerate
-
-    always @(*) begin
-        narrowed_sum = {sum_imag[25:10], sum_real[25:10]};
-        for (shift = 9; shift >= 0; shift = shift - 1) begin
-            if (narrowed_fits[shift]) begin
-                narrowed_sum = {sum_imag[shift +: 16], sum_real[shift +: 16]};
-            end
-        end
-    end
 
     always @(posedge clk) begin
         if (s_valid[11]) begin
-            run_sum <= {sum_imag, sum_real};
             run_used <= used_through;
-            history_reference[s11_phase3] <= narrowed_sum;
-            history_used[s11_phase3] <= used_through;
         end
     end
 
-    // Stage 12: narrow M(j) for the slope
+    // Stage 12: extend A
     reg        s12_first;
     reg        s12_last;
     reg        s12_used;
     reg        s12_any_used;
+    reg [1:0]  s12_phase3;
     reg [8:0]  s12_centre;
     reg [16:0] s12_real;
     reg [16:0] s12_imag;
-    reg [51:0] s12_sum;
 
     always @(posedge clk) begin
         s12_first <= s11_first;
         s12_last <= s11_flags[18];
         s12_used <= |s11_used;
         s12_any_used <= used_through;
+        s12_phase3 <= s11_phase3;
         s12_centre <= s11_flags[8:0];
         s12_real <= minislot_real;
         s12_imag <= minislot_imag;
-        s12_sum <= {sum_imag, sum_real};
+    end
+
+    reg  [51:0] run_sum;
+    wire [25:0] base_real = s12_first ? 26'd0 : run_sum[25:0];
+    wire [25:0] base_imag = s12_first ? 26'd0 : run_sum[51:26];
+    wire [25:0] sum_real = base_real + {{9{s12_real[16]}}, s12_real};
+    wire [25:0] sum_imag = base_imag + {{9{s12_imag[16]}}, s12_imag};
+
+    always @(posedge clk) begin
+        if (s_valid[12]) begin
+            run_sum <= {sum_imag, sum_real};
+        end
+    end
+
+    // Stage 13: narrow A into the history
+    // R = A(j) narrowed to 16 bits by the least arithmetic shift that fits both parts. A
+    // stays within +/-2^24, so a shift of 10 always fits. The narrowing is done on the way
+    // into the history, to keep it off the paths of the sum and the metric products.
+    reg [1:0]  s13_phase3;
+    reg [51:0] s13_sum;
+    reg        s13_any_used;
+
+    always @(posedge clk) begin
+        s13_phase3 <= s12_phase3;
+    end
+
+    wire [25:0] s13_sum_real = s13_sum[25:0];
+    wire [25:0] s13_sum_imag = s13_sum[51:26];
+    wire [9:0]  narrowed_fits;
+    reg  [31:0] narrowed_value;
+    integer     shift;
+
+    genvar b;
+    generate
+        for (b = 0; b < 10; b = b + 1) begin : narrowed_range
+            assign narrowed_fits[b] = ((s13_sum_real[25:15+b] == {(11-b){1'b0}}) | (s13_sum_real[25:15+b] == {(11-b){1'b1}}))
+                                    & ((s13_sum_imag[25:15+b] == {(11-b){1'b0}}) | (s13_sum_imag[25:15+b] == {(11-b){1'b1}}));
+        end
+    endgenerate
+
+    always @(*) begin
+        narrowed_value = {s13_sum_imag[25:10], s13_sum_real[25:10]};
+        for (shift = 9; shift >= 0; shift = shift - 1) begin
+            if (narrowed_fits[shift]) begin
+                narrowed_value = {s13_sum_imag[shift +: 16], s13_sum_real[shift +: 16]};
+            end
+        end
+    end
+
+    assign narrowed_sum = narrowed_value;
+    assign s13_any_used_flag = s13_any_used;
+    assign history_forward = s_valid[13] & (s13_phase3 == s8_phase3);
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 3; entry = entry + 1) begin : history_write
+            always @(posedge clk) begin
+                if (s_valid[13] && (s13_phase3 == entry)) begin
+                    history_reference[32*entry +: 32] <= narrowed_value;
+                    history_used[entry] <= s13_any_used;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert (!(s_valid[8] && s8_flags[9] && (s_valid[9] + s_valid[10] + s_valid[11] + s_valid[12] >= 3)));
+        end
     end
 
     // M(j) lies from -65536 to 65534, so rnd(M(j), 1) always fits and sat16 has nothing to do.
@@ -475,9 +539,7 @@ module upt_pilot_correlator #(
     reg        s13_first;
     reg        s13_last;
     reg        s13_pair;
-    reg        s13_any_used;
     reg [8:0]  s13_centre;
-    reg [51:0] s13_sum;
     reg [31:0] s13_current;
     reg [31:0] s13_previous;
     reg [31:0] last_narrowed;
@@ -489,7 +551,7 @@ module upt_pilot_correlator #(
         s13_pair <= s12_used & ~s12_first & last_narrowed_used;
         s13_any_used <= s12_any_used;
         s13_centre <= s12_centre;
-        s13_sum <= s12_sum;
+        s13_sum <= {sum_imag, sum_real};
         s13_current <= {narrow_real, narrow_imag};
         s13_previous <= last_narrowed;
         if (s_valid[12]) begin
@@ -589,9 +651,12 @@ module upt_pilot_correlator #(
         s17_slope_imag_size <= slope_sum[47] ? 24'd0 - slope_sum[47:24] : slope_sum[47:24];
     end
 
-    // Stage 17: energy gates, (|I| + |Q|) >> 4 >= level taken as |I| + |Q| >= 16 level
-    wire [26:0] phase_energy = {1'b0, s17_real_size} + {1'b0, s17_imag_size};
-    wire [24:0] slope_energy = {1'b0, s17_slope_real_size} + {1'b0, s17_slope_imag_size};
+    // Stage 17: energy gates, (|I| + |Q|) >> 4 >= level taken as |I| + |Q| - 16 level >= 0
+    // in one three-operand sum, so only one carry chain sits before each flag.
+    // verilator lint_off UNUSEDSIGNAL
+    wire [27:0] phase_margin = {2'd0, s17_real_size} + {2'd0, s17_imag_size} - {8'd0, min_phase_energy, 4'd0};
+    wire [25:0] slope_margin = {2'd0, s17_slope_real_size} + {2'd0, s17_slope_imag_size} - {6'd0, min_slope_energy, 4'd0};
+    // verilator lint_on UNUSEDSIGNAL
 
     reg        s18_last;
     reg        s18_phase_valid;
@@ -602,8 +667,8 @@ module upt_pilot_correlator #(
 
     always @(posedge clk) begin
         s18_last <= s17_last;
-        s18_phase_valid <= s17_any_used & (phase_energy >= {7'd0, min_phase_energy, 4'd0});
-        s18_slope_valid <= s17_slope_added & (slope_energy >= {5'd0, min_slope_energy, 4'd0});
+        s18_phase_valid <= s17_any_used & ~phase_margin[27];
+        s18_slope_valid <= s17_slope_added & ~slope_margin[25];
         s18_centre <= s17_centre;
         s18_sum <= s17_sum;
         s18_slope <= s17_slope;
