@@ -1,4 +1,4 @@
-# Gyrolite-UPT build: synthesis through placement
+# Gyrolite-UPT build: synthesis to GDS and sign-off
 
 include flow/upt.mk
 
@@ -10,7 +10,8 @@ TIME := /usr/bin/time -v -o
 # pictures without a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn gplace place check-floorplan count-vt clean-flow ci
+.PHONY: synth floorplan pdn gplace place cts groute droute final signoff check-floorplan count-vt \
+  bumps bump-sources clock-report check-layout scan-sim four-state clean-flow ci
 
 # stage inputs: files, and the settings that each stage reads
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
@@ -25,9 +26,20 @@ FLOORPLAN_SETTINGS := $(SETUP_SETTINGS) PLACE_SITE CORE_UTILIZATION CORE_ASPECT 
 PDN_INPUTS := flow/pdn.tcl flow/upt_setup.tcl
 PDN_SETTINGS := $(SETUP_SETTINGS) PDN_PIN_LAYERS MACRO_HALO_UM
 GPLACE_INPUTS := flow/global_place.tcl flow/slice_place.tcl flow/scan.tcl flow/upt_setup.tcl $(SDC_FUNC)
-PLACE_INPUTS := flow/place.tcl flow/upt_setup.tcl $(SDC_FUNC)
+PLACE_INPUTS := flow/place.tcl flow/slice_masters.tcl flow/upt_setup.tcl $(SDC_FUNC)
 PLACE_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
   SLICE_PIN_REGISTERS SLICE_LANE_REGISTERS SCAN_CHAINS
+REPAIR_SETTINGS := REPAIR_SETUP REPAIR_TNS_PERCENT HOLD_MARGIN_PS
+CTS_INPUTS := flow/cts.tcl flow/slice_masters.tcl flow/upt_setup.tcl $(SDC_FUNC)
+CTS_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+  CTS_ROOT_BUFFER CTS_BUFFERS CTS_SRAM_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM $(REPAIR_SETTINGS)
+GROUTE_INPUTS := flow/groute.tcl flow/slice_masters.tcl flow/upt_setup.tcl $(SDC_FUNC)
+GROUTE_SETTINGS := $(CTS_SETTINGS) GROUTE_ADJUSTMENT GROUTE_REPAIR
+DROUTE_INPUTS := flow/droute.tcl flow/upt_setup.tcl $(SDC_FUNC)
+DROUTE_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+  DROUTE_END_ITERATION
+FINAL_INPUTS := flow/finish.tcl flow/upt_setup.tcl
+FINAL_SETTINGS := $(SETUP_SETTINGS) FILL_CELLS GDS_FILES KLAYOUT_TECH GDS_ALLOW_EMPTY
 REPORT_INPUTS := flow/report.tcl flow/upt_setup.tcl $(SDC_FUNC) $(SDC_SHIFT)
 REPORT_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
@@ -71,14 +83,89 @@ gplace: pdn
 
 # Placed timing is reported in one session for each mode.
 place: gplace
-	$(call run_stage,place,gplace,$(PLACE_INPUTS),$(PLACE_SETTINGS),$(BUILD_DIR)/place/upt_placed.odb,\
+	$(call run_stage,place,gplace,$(PLACE_INPUTS),$(PLACE_SETTINGS) $(REPAIR_SETTINGS),$(BUILD_DIR)/place/upt_placed.odb,\
 	  $(OPENROAD) flow/place.tcl)
 	$(call run_stage,place/func,place,$(REPORT_INPUTS),$(REPORT_SETTINGS),$(BUILD_DIR)/place/report_func.txt,\
 	  env MODE=func $(OPENROAD) flow/report.tcl)
 	$(call run_stage,place/shift,place,$(REPORT_INPUTS),$(REPORT_SETTINGS),$(BUILD_DIR)/place/report_shift.txt,\
 	  env MODE=shift $(OPENROAD) flow/report.tcl)
 
+cts: place
+	$(call run_stage,cts,place,$(CTS_INPUTS),$(CTS_SETTINGS),$(BUILD_DIR)/cts/upt_cts.odb,\
+	  $(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts/func,cts,$(REPORT_INPUTS),$(REPORT_SETTINGS),$(BUILD_DIR)/cts/report_func.txt,\
+	  env MODE=func STAGE=cts $(OPENROAD) flow/report.tcl)
+	$(call run_stage,cts/shift,cts,$(REPORT_INPUTS),$(REPORT_SETTINGS),$(BUILD_DIR)/cts/report_shift.txt,\
+	  env MODE=shift STAGE=cts $(OPENROAD) flow/report.tcl)
+
+groute: cts
+	$(call run_stage,groute,cts,$(GROUTE_INPUTS),$(GROUTE_SETTINGS),$(BUILD_DIR)/groute/upt_grouted.odb,\
+	  $(OPENROAD) flow/groute.tcl)
+	$(call run_stage,groute/func,groute,$(REPORT_INPUTS),$(REPORT_SETTINGS),$(BUILD_DIR)/groute/report_func.txt,\
+	  env MODE=func STAGE=groute $(OPENROAD) flow/report.tcl)
+	$(call run_stage,groute/shift,groute,$(REPORT_INPUTS),$(REPORT_SETTINGS),$(BUILD_DIR)/groute/report_shift.txt,\
+	  env MODE=shift STAGE=groute $(OPENROAD) flow/report.tcl)
+
+droute: groute
+	$(call run_stage,droute,groute,$(DROUTE_INPUTS),$(DROUTE_SETTINGS),$(BUILD_DIR)/droute/upt_routed.odb,\
+	  $(OPENROAD) flow/droute.tcl)
+
+# The GDS is streamed from the final DEF, with the LEF paths of the layout
+# technology counted from the DEF's folder.
+final: droute
+	$(call run_stage,final,droute,$(FINAL_INPUTS),$(FINAL_SETTINGS),$(BUILD_DIR)/final/upt.gds,\
+	  sh -c '$(OPENROAD) flow/finish.tcl && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	    --output $(BUILD_DIR)/final/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --reference-dir $(BUILD_DIR)/final && \
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final/upt.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$(BUILD_DIR)/final/upt.gds \
+	    -rd tech_file=$(BUILD_DIR)/final/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py')
+	$(call run_stage,final/func,final,$(REPORT_INPUTS),$(REPORT_SETTINGS),$(BUILD_DIR)/final/report_func.txt,\
+	  env MODE=func STAGE=final $(OPENROAD) flow/report.tcl)
+	$(call run_stage,final/shift,final,$(REPORT_INPUTS),$(REPORT_SETTINGS),$(BUILD_DIR)/final/report_shift.txt,\
+	  env MODE=shift STAGE=final $(OPENROAD) flow/report.tcl)
+
+# the whole sign-off run on the final database, then the project's own checks
+SIGNOFF_OUT := build/signoff/upt
+
+# Every check runs, and the target fails if any of them failed.
+signoff: final bumps
+	@status=0; \
+	signoff run signoff/upt.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) check-layout STAGE=place LAYOUT_DB=$(BUILD_DIR)/place/upt_placed.odb || status=1; \
+	$(MAKE) check-layout STAGE=cts LAYOUT_DB=$(BUILD_DIR)/cts/upt_cts.odb || status=1; \
+	$(MAKE) check-layout STAGE=final LAYOUT_DB=$(BUILD_DIR)/final/upt.odb || status=1; \
+	$(MAKE) clock-report LAYOUT_DB=$(BUILD_DIR)/final/upt.odb || status=1; \
+	$(MAKE) scan-sim LAYOUT_DB=$(BUILD_DIR)/final/upt.odb || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
+
 # project checks
+# The bump feed points follow the power grid, so they are written again whenever
+# the outline changes and committed with the grid that they match.
+bumps: pdn
+	BUMPS_TOML=$(BUILD_DIR)/pdn/upt.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+
+bump-sources: bumps
+	cp $(BUILD_DIR)/pdn/upt.bumps.toml signoff/upt.bumps.toml
+
+LAYOUT_DB ?= $(BUILD_DIR)/final/upt.odb
+STAGE ?= final
+
+clock-report:
+	LAYOUT_DB=$(LAYOUT_DB) $(OPENROAD) scripts/clock_report.tcl
+
+check-layout:
+	LAYOUT_DB=$(LAYOUT_DB) STAGE=$(STAGE) $(OPENROAD) scripts/check_layout.tcl
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py $(LAYOUT_DB) --jobs $(THREADS)
+
+four-state:
+	scripts/four_state_sim.sh
+
 check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
@@ -103,3 +190,6 @@ ci:
 	$(MAKE) gplace THREADS=$(THREADS) GPLACE_TIMING_DRIVEN=0
 	signoff run signoff/upt.toml --early $(BUILD_DIR)/gplace/upt_gplaced.odb --out $(CI_OUT)/early -j $(THREADS)
 	PLACED_DB=$(BUILD_DIR)/gplace/upt_gplaced.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) check-layout STAGE=gplace LAYOUT_DB=$(BUILD_DIR)/gplace/upt_gplaced.odb
+	$(MAKE) scan-sim LAYOUT_DB=$(BUILD_DIR)/gplace/upt_gplaced.odb
+	CYCLES=400 scripts/four_state_sim.sh

@@ -3,11 +3,28 @@ set_thread_count $::env(THREADS)
 set mode $::env(MODE)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set out $::env(BUILD_DIR)/$stage
-set design_input $out/upt_${stage}d.odb
+set databases {gplace upt_gplaced place upt_placed cts upt_cts groute upt_grouted final upt}
+set design_input $out/[dict get $databases $stage].odb
 source flow/upt_setup.tcl
+set ::clock_tree_built [expr {$stage in {cts groute final}}]
 read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+
+# parasitics of the stage
+# The final database is extracted with the platform's rules; sign-off extracts
+# its own.
+switch $stage {
+    groute {
+        estimate_parasitics -global_routing
+    }
+    final {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    }
+    default {
+        estimate_parasitics -placement
+    }
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,7 +36,8 @@ set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $handle [format "mode %s, clock period %s ps" $mode [get_property [get_clocks clk] period]]
 puts $handle [format "setup worst slack %.1f ps, total negative slack %.1f ps" $worst $total]
-puts $handle [format "hold worst slack %.1f ps (ideal clocks, before hold repair)" $hold]
+puts $handle [format "hold worst slack %.1f ps%s" $hold \
+    [expr {$::clock_tree_built ? "" : " (ideal clocks, before hold repair)"}]]
 sta::redirect_string_begin
 report_checks -path_delay max -corner ss -format full_clock_expanded -fields {slew cap fanout} -digits 1
 set path [sta::redirect_string_end]
@@ -74,5 +92,5 @@ puts [exec head -8 $out/report_$mode.txt]
 # picture, with the supply grid hidden
 if {$mode eq "func"} {
     save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-        $out/upt_${stage}d.png
+        $out/upt_$stage.png
 }

@@ -60,6 +60,7 @@ export PDN_PIN_LAYERS := M8 M9
 # routing
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
+export MIN_CLOCK_ROUTING_LAYER := M4
 export CLOCK_WIRE_LAYER := M5
 
 # placement
@@ -71,3 +72,31 @@ export SLICE_LANE_REGISTERS := lane_*.sample_1*=*symbol_buffer* lane_*.tap_1*=*t
 
 # global placement
 export GPLACE_TIMING_DRIVEN ?= 1
+
+# timing repair
+# Setup repair of the placed 136,000-cell netlist, with 3,266 failing endpoints,
+# made about 13 moves a minute and took the worst slack from -695 to -494 ps in
+# 15 minutes. It stays off until the RTL's own paths are within reach of the
+# period, and hold repair runs at every stage from the clock tree on.
+export REPAIR_SETUP ?= 0
+export REPAIR_TNS_PERCENT := 20
+export HOLD_MARGIN_PS := 10
+
+# clock tree
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_BUFFERS := BUFx12f_ASAP7_75t_L
+export CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER_UM := 40
+
+# global and detailed routing
+export GROUTE_ADJUSTMENT := 0.25
+export GROUTE_REPAIR ?= 1
+export DROUTE_END_ITERATION := 64
+
+# finishing
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export GDS_FILES := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The fakeram SRAMs are abstracts without a layout.
+export GDS_ALLOW_EMPTY := fakeram.*

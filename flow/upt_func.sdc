@@ -9,8 +9,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan_en is tied low by the chip in operation, so the scan multiplexers and the
-# clock gates' test enables are held in their functional state.
-set_case_analysis 0 [get_ports scan_en]
+# clock gates' test enables are held in their functional state. The flow's hold
+# repair sets scan_free to leave it open, so that the shift paths are repaired too.
+if {![info exists ::scan_free] || !$::scan_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

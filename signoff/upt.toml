@@ -1,5 +1,8 @@
-include = "signoff/upt.limits.toml"
+include = ["signoff/upt.limits.toml", "signoff/upt.bumps.toml"]
 design = "design.json"
+
+# 136,000 cells and ten SRAMs: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/upt/synth/upt_synth.v"
@@ -99,3 +102,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
+
+# the bump feed points follow the power grid
+[[rebuilt]]
+built = "build/upt/pdn/upt.bumps.toml"
+committed = "signoff/upt.bumps.toml"

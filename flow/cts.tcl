@@ -1,0 +1,155 @@
+# Clock tree of upt: register tree, SRAM clock taps, then hold and setup repair
+set_thread_count $::env(THREADS)
+set out $::env(BUILD_DIR)/cts
+file mkdir $out
+set design_input $::env(BUILD_DIR)/place/upt_placed.odb
+source flow/upt_setup.tcl
+read_sdc $::env(SDC_FUNC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+source flow/slice_masters.tcl
+
+# SRAM clock pins off the tree
+# The tree builder puts macros on a tree of their own and balances it apart from
+# the registers. We take the SRAM clock pins off before the tree is built and tap
+# each one from the tree after, one buffer level ahead of its pin registers.
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+        [$inst findITerm clk] disconnect
+    }
+}
+
+# register tree
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -repair_clock_nets
+
+# the flops behind an SRAM's input pins, through buffers and inverters
+proc pin_registers {sram} {
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+            set driver NULL
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            if {[$driver findITerm CLK] ne "NULL"} {
+                lappend registers $driver
+                break
+            }
+            set net NULL
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getSigType] eq "SIGNAL"} {
+                    set net [$input getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# SRAM clock taps
+# Each SRAM clock pin gets a buffer of its own, fed from the net above the leaf
+# buffer of most of its pin registers. A pin tapped straight from that net saw
+# 125 to 190 ps of wire at FF, and a buffer beside the pin still 95 ps. With its
+# own lightly loaded buffer beside that leaf buffer, the SRAM is clocked ahead of
+# its pin registers, which gives its input hold the margin that it needs at FF
+# and the read data the same time back.
+set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set tap_report [open $out/sram_taps.txt w]
+set index 0
+foreach sram $srams {
+    set leaves {}
+    foreach register [pin_registers $sram] {
+        dict incr leaves [[$register findITerm CLK] getNet]
+    }
+    if {![dict size $leaves]} {
+        error "cts: no pin registers found for [$sram getName]"
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set leaf_buffer NULL
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    if {$leaf_buffer eq "NULL" || [$leaf_buffer findITerm A] eq "NULL"} {
+        error "cts: the leaf net [$leaf getName] of [$sram getName] has no buffer driver"
+    }
+    set trunk [[$leaf_buffer findITerm A] getNet]
+
+    # The buffer sits beside the leaf buffer, so that both share the wire from
+    # the trunk, and drives the short way to the pin edge.
+    set clock_pin [$sram findITerm clk]
+    lassign [$leaf_buffer getLocation] x y
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    puts $tap_report [format "%s: %d pin registers on %d leaf nets, buffer %s fed from %s ahead of %s" \
+        [$sram getName] [llength [pin_registers $sram]] [dict size $leaves] [$buffer getName] \
+        [$trunk getName] [$leaf_buffer getName]]
+    incr index
+}
+close $tap_report
+global_connect
+
+# legal cells after the tree
+detailed_placement
+restore_slice_masters
+detailed_placement
+
+# constraints with the built tree
+# The SDC is read again with the tree built, so clocks are propagated and the
+# port budgets count from the mean arrival at the registers. scan_free opens
+# scan_en for hold repair, so that the shift paths between chained flops are
+# repaired at the same time as the functional ones.
+set ::clock_tree_built 1
+set ::scan_free 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out/skew_before_repair.txt
+
+# hold, then a bounded setup repair
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -verbose
+if {$::env(REPAIR_SETUP)} {
+    repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) \
+        -verbose
+}
+restore_slice_masters
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+    write_db $out/upt_cts_failed.odb
+    error $message
+}
+
+# final figures with the functional constraints
+set ::scan_free 0
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_clock_skew -digits 1
+
+global_connect
+write_db $out/upt_cts.odb

@@ -1,0 +1,53 @@
+# Global routing of upt, with repair on global-route parasitics
+set_thread_count $::env(THREADS)
+set out $::env(BUILD_DIR)/groute
+file mkdir $out
+set design_input $::env(BUILD_DIR)/cts/upt_cts.odb
+source flow/upt_setup.tcl
+set ::clock_tree_built 1
+set ::scan_free 1
+read_sdc $::env(SDC_FUNC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(GROUTE_ADJUSTMENT)
+source flow/slice_masters.tcl
+
+# first route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on routed parasitics
+# The cells that repair adds or resizes are legalized and their nets routed again
+# incrementally, so the rest of the route stays as it is.
+if {$::env(GROUTE_REPAIR)} {
+    repair_design
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+    if {$::env(REPAIR_SETUP)} {
+        repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT)
+    }
+    global_route -start_incremental
+    restore_slice_masters
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+}
+if {[catch {check_placement -verbose} message]} {
+    write_db $out/upt_groute_failed.odb
+    error $message
+}
+
+# figures with the functional constraints
+set ::scan_free 0
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+global_connect
+write_guides $out/upt.guide
+write_db $out/upt_grouted.odb

@@ -1,0 +1,153 @@
+# Clock tree of upt: skew, insertion delay, SRAM clock taps and hold buffers
+# usage: LAYOUT_DB=... openroad -no_init -exit scripts/clock_report.tcl, with the
+# settings of flow/upt.mk in the environment (make clock-report)
+
+set design_input $::env(LAYOUT_DB)
+if {![file readable $design_input]} {
+    puts "clock_report: $design_input is missing"
+    exit 1
+}
+source flow/upt_setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# parasitics
+# A routed database is extracted with the platform's rules, a globally routed one
+# is estimated from its route and a placed one from its placement.
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set parasitics extracted
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "global route"
+} else {
+    estimate_parasitics -placement
+    set parasitics placement
+}
+puts "parasitics: $parasitics"
+report_worst_slack -max
+report_worst_slack -min
+
+# skew and insertion delay at each corner
+foreach scene {ss ff} {
+    puts "\n== $scene"
+    report_clock_skew -setup -scenes $scene -digits 1
+    report_clock_skew -hold -scenes $scene -digits 1
+    report_clock_latency -scenes $scene -digits 1
+}
+
+# register clock pins: insertion delay spread
+set late {}
+set early {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+}
+if {![llength $late]} {
+    puts "clock_report: no register clock pins found"
+    exit 1
+}
+set late [lsort -real $late]
+set early [lsort -real $early]
+puts [format "\nregister clock pins: %d" [llength $late]]
+puts [format "insertion delay, late (SS): %.1f to %.1f ps" [lindex $late 0] [lindex $late end]]
+puts [format "insertion delay, early (FF): %.1f to %.1f ps" [lindex $early 0] [lindex $early end]]
+
+# SRAM clock taps
+# Each SRAM clock pin against the mean arrival at the registers that drive its
+# inputs, and the worst hold slack at those inputs over both corners.
+proc pin_registers {sram} {
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+            set driver NULL
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            if {[$driver findITerm CLK] ne "NULL"} {
+                lappend registers $driver
+                break
+            }
+            set net NULL
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getSigType] eq "SIGNAL"} {
+                    set net [$input getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+puts "\nSRAM clock taps (ahead = register mean minus SRAM arrival)"
+puts [format "%-32s %5s %10s %10s %12s" sram regs "ahead SS" "ahead FF" "hold ps"]
+set worst_hold 1e9
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set clock_pin [get_pins "$name/clk"]
+    set late {}
+    set early {}
+    foreach register [pin_registers $inst] {
+        set pin [get_pins "[$register getName]/CLK"]
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+            lappend inputs [get_pins "$name/[[$iterm getMTerm] getName]"]
+        }
+    }
+    set hold 1e9
+    foreach pin $inputs {
+        set slack [get_property $pin slack_min]
+        if {$slack < $hold} {
+            set hold $slack
+        }
+    }
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    puts [format "%-32s %5d %10.1f %10.1f %12.1f" $name [llength $late] \
+        [expr {[mean $late] - [get_property $clock_pin arrival_max_rise]}] \
+        [expr {[mean $early] - [get_property $clock_pin arrival_min_rise]}] $hold]
+}
+puts [format "worst SRAM input hold slack: %.1f ps" $worst_hold]
+
+# hold buffers
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+    }
+}
+puts "hold buffers: $hold_buffers"
