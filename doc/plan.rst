@@ -205,12 +205,37 @@ OpenROAD reports it. The ten macros take 9 x 16.72 x 84 + 16.72 x 42 =
 7,000 um2, which at 56% gives a core of about 36,300 um2, or about 233 by 156 um
 at 3:2.
 
-The RTL came out much larger than that estimate. The synthesized netlist has
-136,417 cells (17,500 um2 of cells besides the macros), so the floorplan script,
-which derives the outline from the netlist, gives a core of 296.2 by 197.6 um
-and a die of 300.5 by 202.0 um at 56.0% and 3:2. The two macro groups then no
-longer overlap along the flow, and the neck between them widens to about
-105 um. The outline is frozen at RTL freeze, which has not been declared yet.
+The RTL came out much larger than that estimate. The floorplan script derives
+the outline from the netlist, at 56% after the scan swap and at 3:2, so the two
+macro groups no longer overlap along the flow, and the neck between them widens
+to about 105 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that pipelined the correlator, the CORDIC, the
+lanes, the loop filter and the sequencer for the 941 ps period (0289303), with
+two lanes (L = 2). Its synthesized netlist has 138,005 cells, and the outline
+that 56% at 3:2 gives for it is fixed from here on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 297.324
+     - 198.720
+     - 59,084
+   * - die
+     - 301.644
+     - 203.040
+     - 61,246
+
+The core margin is 2.16 um on every side. Later changes to the logic are ECOs
+on the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +266,7 @@ longer overlap along the flow, and the neck between them widens to about
      - 5,100
    * - total
      - 45,500 before repair
-     - 136,417 after flattening
+     - 136,417 after flattening (138,005 at RTL freeze)
 
 The pilot correlator is the largest departure: one minislot a cycle needs four
 complex products (the minislot coefficient, two pilots and the slope product),

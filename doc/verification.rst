@@ -97,7 +97,8 @@ specification.
    * - known outputs
      - ``fft_ready``, ``dmp_valid`` and ``mac_valid`` are never X or Z from E2
        of the first reset on. Verilator has two states only, so this check acts
-       in a four-state simulator.
+       in a four-state simulator. The four-state run below holds the SRAM
+       enables and the gated clocks to the same rule.
    * - record backlog
      - With ``+mac=backlog``, the input takes at least 1,000 beats in the
        2,000 cycles of the stall, unless it runs out of beats.
@@ -261,6 +262,30 @@ believe none of them can change a port, and each gives the reason.
        it starts a run or is excluded too, so the wrong seed never leaves the
        lane.
 
-Not covered here: scan shift (``scan_en`` stays 0), which needs a shift
-simulation of its own once chains are stitched, and any internal arbitration
-that does not change a port.
+Scan shift and unknown values
+-----------------------------
+
+Two simulations of our own cover what the testbench cannot. The scan shift
+simulation (``make scan-sim``) writes the netlist of a placed or routed
+database, traces every chain from ``scan_in`` through the SI pins, builds a
+Verilator model from the kit's cell models, holds ``scan_en`` high and clocks a
+pseudo-random pattern through all eight chains. Each ``scan_out`` must return
+its pattern after exactly the chain's length, inverted when the chain's length
+is odd, because every ``SDFHx1`` stage inverts. A chain that forks, stops, has
+the wrong length or returns the wrong pattern fails the check. It was seen to
+fail on netlists with one SI pin moved, one flop bypassed and one scan enable
+tied low.
+
+The four-state run (``make four-state``) simulates the RTL in Icarus on the
+``reset_mid`` case with ``fft_data`` unknown whenever ``fft_valid`` is low, and
+checks 25 control signals at every falling edge from E2 of the first reset:
+``fft_ready``, ``dmp_valid``, ``mac_valid``, the chip and write enables of all
+ten SRAM wrappers and the lane and LMS gated clocks. It compiles the kit's SRAM
+models from a copy that writes the word as given, because the kit's model ORs
+the word into the old contents, and an unwritten word then reads back unknown.
+It was seen to fail on an SRAM wrapper whose enable register had lost its
+reset. CI runs it for 400 cycles after the first reset (216 beats, about a
+second), and ``make signoff`` for 2,000, which also covers a reset in traffic
+and takes about 8 minutes.
+
+Not covered here: any internal arbitration that does not change a port.
