@@ -13,8 +13,7 @@ if {![grt::have_routes]} {
 }
 
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -save_guide_updates -verbose 1
+    -verbose 1
 
 # The ASAP7 LEFs carry no antenna areas, so this finds nothing that the kit's
 # rules would flag. It is run to keep the report.

@@ -4,6 +4,11 @@ set out $::env(BUILD_DIR)/place
 file mkdir $out
 set design_input $::env(BUILD_DIR)/gplace/upt_gplaced.odb
 source flow/upt_setup.tcl
+
+# scan_en is left open here so that electrical repair buffers its net, which
+# reaches every scan flop and clock gate. Held at 0 it is a constant, and the
+# repair passes it over.
+set ::scan_free 1
 read_sdc $::env(SDC_FUNC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement

@@ -95,7 +95,8 @@ export GROUTE_REPAIR ?= 1
 export DROUTE_END_ITERATION := 64
 
 # finishing
-export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# The filler placer wants fillers of every threshold flavour in the rows.
+export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export GDS_FILES := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # The fakeram SRAMs are abstracts without a layout.

@@ -8,3 +8,13 @@ area_cut_ripple,136k netlist,synthesis with unplaced STA,-609.8,-109667,,,,13641
 area_cut_han_carlson,136k netlist,synthesis with unplaced STA,-464.5,-88655,,,,136388,30822,Han-Carlson prefix adders; worst two chained CORDIC iterations
 gplace_ci,136k netlist (ripple),global placement without repair,-1708.3,-1780777,-19.9,,,136399,58539 core,unbuffered reset fan-out; floorplan check and early sign-off pass
 place_repair_design,136k netlist (ripple),electrical repair after global placement,-793.9,-197016,,,,,,3015 failing endpoints before repair_timing
+trial_place_repair,136k netlist (Han-Carlson),placement with setup repair (stopped),-494,,,,,,,repair_timing about 13 moves a minute on 3266 failing endpoints; stopped after 15 minutes
+trial_cts,136k netlist (Han-Carlson),clock tree and hold repair,-701.3,-502001,-98.0,,,,,SRAM clock pins tapped from the trunk saw 125 to 190 ps of wire; 4181 hold buffers; RSZ-0064 left
+trial_groute,136k netlist (Han-Carlson),global route (stopped),,,,,,,,scan_en unbuffered with 20201 terminals; placement now repairs it
+frozen_place,frozen RTL 138005 cells,placement (non-timing-driven) and electrical repair,-481.9,-247812,-19.7,,,140470,56.98%,ideal clocks; x1 cells on ten loads at 180 to 210 ps slew
+frozen_cts,frozen RTL 138005 cells,clock tree and hold repair,-498.2,-326036,7.2,,,154266,59.18%,12418 hold buffers; SRAMs clocked 11 to 31 ps after their pin registers
+frozen_groute,frozen RTL 138005 cells,global route and hold repair,-506.4,-432357,1.6,0,,154758,59.25%,464 more hold buffers; 1093551 um of wire
+frozen_td_gplace,frozen RTL 138005 cells,timing-driven global placement,-1.5,-1.9,-19.9,,,,,41 minutes at 8 threads; ideal clocks
+frozen_td_place,frozen RTL 138005 cells,placement (timing-driven) and electrical repair,-2.0,-3.4,,,,,,ideal clocks
+frozen_td_cts,frozen RTL 138005 cells,clock tree and hold repair (timing-driven placement),-48.8,-3094,4.1,,,,,11774 hold buffers
+frozen_td_groute,frozen RTL 138005 cells,global route before repair (timing-driven placement; stopped),-107.3,,-0.5,0,,,,1018783 um of wire; 17.8% of routing resources

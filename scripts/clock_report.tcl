@@ -70,7 +70,8 @@ puts [format "insertion delay, early (FF): %.1f to %.1f ps" [lindex $early 0] [l
 
 # SRAM clock taps
 # Each SRAM clock pin against the mean arrival at the registers that drive its
-# inputs, and the worst hold slack at those inputs over both corners.
+# inputs, and the worst hold slack at those inputs over both corners. The trace
+# back from an input passes hold buffers, so it goes up to 16 cells deep.
 proc pin_registers {sram} {
     set registers {}
     foreach iterm [$sram getITerms] {
@@ -78,7 +79,7 @@ proc pin_registers {sram} {
             continue
         }
         set net [$iterm getNet]
-        for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+        for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
             set driver NULL
             foreach other [$net getITerms] {
                 if {[$other isOutputSignal]} {
@@ -122,6 +123,10 @@ foreach inst [$block getInsts] {
         set pin [get_pins "[$register getName]/CLK"]
         lappend late [get_property $pin arrival_max_rise]
         lappend early [get_property $pin arrival_min_rise]
+    }
+    if {![llength $late]} {
+        puts "clock_report: no pin registers found for $name"
+        exit 1
     }
     set inputs {}
     foreach iterm [$inst getITerms] {
