@@ -118,7 +118,11 @@ Plan review
      - medium
      - Each SRAM clock pin is tapped from the tree about 50 ps ahead of its pin
        registers. Hold buffers are budgeted separately.
-     - hold report at FF after the clock tree (not yet run)
+     - Not met on the first pass. Each SRAM clock pin has its own buffer fed
+       from the net above its pin registers' main leaf buffer, and the clock
+       report at global route gives the SRAMs 11 to 38 ps behind the mean of
+       their pin registers. Hold repair then put buffers on the SRAM inputs,
+       which hold by 9.8 ps at worst with estimated parasitics.
    * - R11
      - At about 1.6 W/mm2, one feed point per bump on a 50 um grid gives about
        2.75% drop on average and about 4% over the lanes.

@@ -107,3 +107,13 @@ reason = "scan chains are stitched after synthesis"
 [[rebuilt]]
 built = "build/upt/pdn/upt.bumps.toml"
 committed = "signoff/upt.bumps.toml"
+
+# Bits 43 to 33 of a record are zero in both record kinds, and the kind in bits
+# 63 to 60 is 1 or 2, so bits 63 and 62 are zero too (interface specification,
+# Records).
+[[allow]]
+what = "constant_output"
+names = ["mac_data[33]", "mac_data[34]", "mac_data[35]", "mac_data[36]", "mac_data[37]",
+  "mac_data[38]", "mac_data[39]", "mac_data[40]", "mac_data[41]", "mac_data[42]",
+  "mac_data[43]", "mac_data[62]", "mac_data[63]"]
+reason = "record bits that the specification holds at zero"
