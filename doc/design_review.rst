@@ -323,7 +323,7 @@ Decisions made with the specification
      - The demapper port carries two subcarriers a beat, so throughput is port
        bound at any lane count. A third lane only shortens the lanes' busy time
        and adds about 14,000 cells (one lane synthesizes to 13,600 to 14,500).
-       The testbench's ``symbol_cycles`` of 1,180 shows the margin at two
+       The testbench's ``symbol_cycles`` of 1,245 shows the margin at two
        lanes.
    * - At most two pilots of a minislot are used
      - A minislot gets one or two pilots in a symbol with the usual patterns.

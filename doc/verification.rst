@@ -190,9 +190,9 @@ Runs
 Results
 -------
 
-These are from the sign-off runs on the RTL of the current commit (``signoff
-run signoff/upt.toml --only lock,design,bench,coverage,mutants``, and
-``--only gatesim`` for the synthesized netlist).
+These are from the whole sign-off run on the frozen RTL and its globally
+routed database (``signoff run signoff/upt.toml``), described in the run
+record of the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -200,17 +200,18 @@ run signoff/upt.toml --only lock,design,bench,coverage,mutants``, and
    * - check
      - result
    * - bench
-     - all 12 runs pass, ``symbol_cycles`` 1,180.1 against 1,390
+     - all 12 runs pass, ``symbol_cycles`` 1,245 against 1,390
    * - coverage
-     - passes, with 99.7% of lines and 99.2% of branches
+     - passes, with 99.7% of lines and 99.3% of branches
    * - mutants
      - passes: 29 of 30 caught over all modules and 18 of 20 in control
    * - gatesim on the synthesized netlist
-     - all 12 runs passed from three random starts and from all ones, before
-       the fourth symbol of ``short_runs`` was added, and have not been run
-       since
+     - all 12 runs pass from three random starts and from all ones (frozen
+       RTL)
    * - gatesim on the final netlist
-     - not run, there is no final netlist yet
+     - all 12 runs pass from three random starts and from all ones, on the
+       netlist of the globally routed database with its hold buffers (detailed
+       routing has not finished yet)
 
 The lanes' fine loop latency is held to ten cycles by an assertion in
 ``upt_lane``, which fires in these runs if it is broken, and the bit-exact

@@ -18,3 +18,5 @@ frozen_td_gplace,frozen RTL 138005 cells,timing-driven global placement,-1.5,-1.
 frozen_td_place,frozen RTL 138005 cells,placement (timing-driven) and electrical repair,-2.0,-3.4,,,,,,ideal clocks
 frozen_td_cts,frozen RTL 138005 cells,clock tree and hold repair (timing-driven placement),-48.8,-3094,4.1,,,,,11774 hold buffers
 frozen_td_groute,frozen RTL 138005 cells,global route before repair (timing-driven placement; stopped),-107.3,,-0.5,0,,,,1018783 um of wire; 17.8% of routing resources
+frozen_signoff_groute,frozen RTL 138005 cells,whole sign-off run on the globally routed database,,,,0,0 (no signal wires),154758,59.25%,gatesim equiv crossings drc pass; rtl open; timing power ir not run (no routed net)
+frozen_droute,frozen RTL 138005 cells,detailed route (stopped),,,,,,,,memory 15.2 GB at 10% and 29.4 GB at 20% of iteration 0 on a 47 GB machine; stopped three times
