@@ -163,8 +163,10 @@ The machine has 47 GB, and each run was stopped at about a fifth of the first
 iteration, before it ran out. We tried 7 and 12 threads, glibc's allocator
 with two arenas (pin access then ran at about half speed) and jemalloc. The
 memory at 10% was the same in every case (15.2 to 15.3 GB), so it is neither
-the thread count nor the allocator. At that rate the first iteration alone
-would need well over twice the machine's memory.
+the thread count nor the allocator. A last probe at 8 threads, without the
+violation report and with one iteration only, reached 13.9 GB at 10%, so it
+is not the report either. At that rate the first iteration alone would need
+well over twice the machine's memory.
 
 The next pass routes the timing-driven placement, which has 7% less wire, and
 first measures the router's memory on a smaller part of the block to find
