@@ -231,7 +231,17 @@ signal net open.
        exceptions, power, ir
      - not run: extraction found no routed net
    * - record
-     - no recorded run yet
+     - written by the second run
+
+With the pending rows brought up to date and the 13 bits listed, the run was
+made again with ``--record`` (32 minutes at ``-j 12``), which wrote
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN upt (not signed off): 16 passed; open: rtl, routing, power, ir,
+   lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+   exceptions; not applicable: frozen, antenna, levels, faults, record
 
 The project's scripts on the same database all pass: the layout check at the
 placed, clock-tree and globally routed stages (utilization 56.98%, 59.18%

@@ -50,13 +50,14 @@ iteration and passed 34 GB of the 47 GB at about a fifth of it, with 7 or
 12 threads and with two allocators. The whole sign-off run was therefore made
 on the globally routed database of the frozen RTL (placed without the
 timing-driven passes), with fill and a GDS streamed from it by the finishing
-steps of `make final`. Its results, with the run record in
-`runs/first_full_pass.rst`:
+steps of `make final`. It ended in `SIGNOFF OPEN upt (not signed off): 16
+passed`, with every miss on the pending list. Its results, with the run record
+in `runs/first_full_pass.rst`:
 
 | checks | result on the globally routed database |
 |---|---|
-| lock, rebuilt, size, design, bench, coverage, mutants, goals | pass |
-| gatesim (synthesized and final netlist), equiv, crossings, placement, macros, grid, antenna, drc | pass (ASAP7 has no antenna rules, and the GDS has no signal wires yet) |
+| lock, rebuilt, size, design, bench, coverage, mutants, goals | pass (record: figures written to `runs/signoff.csv`) |
+| gatesim (synthesized and final netlist), equiv, crossings, placement, macros, grid, drc | pass (the GDS has no signal wires yet); antenna is not applicable, since ASAP7 has no antenna rules |
 | structure | passes with the 13 `mac_data` bits that the record format holds at zero listed |
 | rtl | open: 3,898 of 20,833 registers differ from the RTL over random cycles where the proof is incomplete, while the final netlist equals the synthesized one; not analysed yet |
 | routing, lvs | open: every signal net is open without detailed routing |
