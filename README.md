@@ -12,9 +12,10 @@ block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 ![Globally routed layout of the frozen RTL (global placement without the timing-driven passes): symbol buffer north-west, loop state and taps south-east, minislot map south-west](doc/upt_groute.png)
 
 The block is **not signed off**. The RTL is frozen (see below) and passes its
-testbench, coverage and mutant checks. The flow runs from a clean checkout to
-a routed database and a GDS, and a whole sign-off run has been made on them.
-Setup timing is not met after placement, and every sign-off check that does
+testbench, coverage and mutant checks. The flow runs from a clean checkout
+through global routing, but detailed routing does not finish on this machine,
+so the whole sign-off run was made on the globally routed database and a GDS
+streamed from it. Setup timing is not met, and every sign-off check that does
 not pass is listed in `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -40,7 +41,7 @@ database.
 | starting utilization | 56% | 56.03% at the floorplan, 59.25% at global route | layout check |
 | outline | about 3:2, derived at 56% | die 301.644 by 203.040 um (1.486) | layout check |
 | SLVT share | at most 28% of cells | 0.03% (44 cells) at global route | layout check |
-| sliced registers | within one site of the plan | 2,660 of 2,660 after placement | layout check |
+| sliced registers | within one site of the plan | 2,660 of 2,660 after placement, after the tree and at global route | layout check |
 | SRAM clock lead | about 50 ps ahead of the pin registers (design review R10) | not met: 11 to 38 ps behind at global route; the inputs hold by 9.8 ps through hold buffers | clock report |
 | detailed routing, DRC, LVS, IR drop | clean, 3% per rail | not reached: detailed routing ran out of memory (see below) | `signoff/pending` |
 
@@ -66,8 +67,9 @@ in `runs/first_full_pass.rst`:
 The project's own checks on the same database pass: the layout check
 (utilization 59.25%, SLVT 0.03%, 2,660 of 2,660 sliced registers in place,
 outline 1.486, macros on their edges), the scan shift simulation (8 chains of
-2,588 flops, each pattern back after exactly 2,588 cycles) and the four-state
-simulation. The clock report gives 12,882 hold buffers and SRAM input hold of
+2,588 flops, each pattern back after exactly 2,588 cycles). The four-state
+simulation of the frozen RTL passes its 400 cycles in CI; its 2,000-cycle
+run has not been repeated since the RTL was pipelined. The clock report gives 12,882 hold buffers and SRAM input hold of
 9.8 ps at worst, with estimated parasitics.
 
 ## Use
