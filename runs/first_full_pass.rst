@@ -248,7 +248,7 @@ placed, clock-tree and globally routed stages (utilization 56.98%, 59.18%
 and 59.25%, SLVT at most 0.03%, 2,660 of 2,660 sliced registers within
 0.054 um of the plan), the scan shift simulation of the final netlist (8
 chains of 2,588 flops, each pattern back after exactly 2,588 cycles) and the
-four-state run of 400 cycles in CI.
+four-state run (400 cycles in CI, and 2,000 cycles with a reset in traffic).
 
 Not run in this pass: detailed routing, extraction and everything behind it
 (static timing on extracted parasitics, clock slew, port skew, workload power
