@@ -10,7 +10,7 @@ TIME := /usr/bin/time -v -o
 # pictures without a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn gplace place cts groute droute final signoff check-floorplan count-vt \
+.PHONY: synth floorplan pdn gplace place cts groute droute eco final signoff check-floorplan count-vt \
   bumps bump-sources clock-report check-layout scan-sim four-state clean-flow ci
 
 # stage inputs: files, and the settings that each stage reads
@@ -38,8 +38,10 @@ GROUTE_SETTINGS := $(CTS_SETTINGS) GROUTE_ADJUSTMENT GROUTE_REPAIR
 DROUTE_INPUTS := flow/droute.tcl flow/upt_setup.tcl $(SDC_FUNC)
 DROUTE_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   DROUTE_END_ITERATION
+ECO_INPUTS := flow/eco.tcl flow/slice_masters.tcl flow/upt_setup.tcl $(SDC_FUNC)
+ECO_SETTINGS := $(CTS_SETTINGS) GROUTE_ADJUSTMENT DROUTE_END_ITERATION
 FINAL_INPUTS := flow/finish.tcl flow/upt_setup.tcl
-FINAL_SETTINGS := $(SETUP_SETTINGS) FILL_CELLS GDS_FILES KLAYOUT_TECH GDS_ALLOW_EMPTY
+FINAL_SETTINGS := $(SETUP_SETTINGS) ROUTED_DB FILL_CELLS GDS_FILES KLAYOUT_TECH GDS_ALLOW_EMPTY
 REPORT_INPUTS := flow/report.tcl flow/upt_setup.tcl $(SDC_FUNC) $(SDC_SHIFT)
 REPORT_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
@@ -110,10 +112,18 @@ droute: groute
 	$(call run_stage,droute,groute,$(DROUTE_INPUTS),$(DROUTE_SETTINGS),$(BUILD_DIR)/droute/upt_routed.odb,\
 	  $(OPENROAD) flow/droute.tcl)
 
+eco: droute
+	$(call run_stage,eco,droute,$(ECO_INPUTS),$(ECO_SETTINGS),$(BUILD_DIR)/eco/upt_eco.odb,\
+	  $(OPENROAD) flow/eco.tcl)
+
 # The GDS is streamed from the final DEF, with the LEF paths of the layout
-# technology counted from the DEF's folder.
-final: droute
-	$(call run_stage,final,droute,$(FINAL_INPUTS),$(FINAL_SETTINGS),$(BUILD_DIR)/final/upt.gds,\
+# technology counted from the DEF's folder. The timing ECO runs ahead of it
+# where TIMING_ECO is 1.
+ROUTED_STAGE := $(if $(filter 1,$(TIMING_ECO)),eco,droute)
+export ROUTED_DB := $(BUILD_DIR)/$(ROUTED_STAGE)/$(if $(filter 1,$(TIMING_ECO)),upt_eco,upt_routed).odb
+
+final: $(ROUTED_STAGE)
+	$(call run_stage,final,$(ROUTED_STAGE),$(FINAL_INPUTS),$(FINAL_SETTINGS),$(BUILD_DIR)/final/upt.gds,\
 	  sh -c '$(OPENROAD) flow/finish.tcl && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(BUILD_DIR)/final/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \

@@ -63,12 +63,13 @@ proc pin_registers {sram} {
 }
 
 # SRAM clock taps
-# Each SRAM clock pin gets a buffer of its own, fed from the net above the leaf
-# buffer of most of its pin registers. A pin tapped straight from that net saw
-# 125 to 190 ps of wire at FF, and a buffer beside the pin still 95 ps. With its
-# own lightly loaded buffer beside that leaf buffer, the SRAM is clocked ahead of
-# its pin registers, which gives its input hold the margin that it needs at FF
-# and the read data the same time back.
+# Each SRAM clock pin gets a buffer of its own, fed one level above the leaf
+# buffer of most of its pin registers: from the input of that leaf buffer's
+# driver, and placed beside that driver. A pin tapped straight from the leaf
+# buffer's input saw 125 to 190 ps of wire at FF, and a buffer of its own beside
+# the leaf buffer still left the SRAM 11 to 38 ps behind its pin registers. One
+# level up it is clocked ahead of them, which gives its input hold the margin
+# that it needs at FF and the read data the same time back.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set tap_report [open $out/sram_taps.txt w]
 set index 0
@@ -91,11 +92,18 @@ foreach sram $srams {
         error "cts: the leaf net [$leaf getName] of [$sram getName] has no buffer driver"
     }
     set trunk [[$leaf_buffer findITerm A] getNet]
+    set anchor $leaf_buffer
+    foreach iterm [$trunk getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            set anchor [$iterm getInst]
+            set trunk [[$anchor findITerm A] getNet]
+        }
+    }
 
-    # The buffer sits beside the leaf buffer, so that both share the wire from
-    # the trunk, and drives the short way to the pin edge.
+    # The buffer sits beside the driver that it shares a net with, and drives
+    # the wire from there to the pin edge.
     set clock_pin [$sram findITerm clk]
-    lassign [$leaf_buffer getLocation] x y
+    lassign [$anchor getLocation] x y
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -104,9 +112,9 @@ foreach sram $srams {
     [$buffer findITerm A] connect $trunk
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
-    puts $tap_report [format "%s: %d pin registers on %d leaf nets, buffer %s fed from %s ahead of %s" \
+    puts $tap_report [format "%s: %d pin registers on %d leaf nets, buffer %s fed from %s beside %s, above leaf %s" \
         [$sram getName] [llength [pin_registers $sram]] [dict size $leaves] [$buffer getName] \
-        [$trunk getName] [$leaf_buffer getName]]
+        [$trunk getName] [$anchor getName] [$leaf_buffer getName]]
     incr index
 }
 close $tap_report

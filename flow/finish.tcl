@@ -2,7 +2,7 @@
 set_thread_count $::env(THREADS)
 set out $::env(BUILD_DIR)/final
 file mkdir $out
-set design_input $::env(BUILD_DIR)/droute/upt_routed.odb
+set design_input $::env(ROUTED_DB)
 source flow/upt_setup.tcl
 
 filler_placement $::env(FILL_CELLS)

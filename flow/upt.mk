@@ -94,6 +94,9 @@ export GROUTE_ADJUSTMENT := 0.25
 export GROUTE_REPAIR ?= 1
 export DROUTE_END_ITERATION := 64
 
+# timing ECO on the routed database, ahead of finishing
+export TIMING_ECO ?= 0
+
 # finishing
 # The filler placer wants fillers of every threshold flavour in the rows.
 export FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -20,3 +20,10 @@ frozen_td_cts,frozen RTL 138005 cells,clock tree and hold repair (timing-driven 
 frozen_td_groute,frozen RTL 138005 cells,global route before repair (timing-driven placement; stopped),-107.3,,-0.5,0,,,,1018783 um of wire; 17.8% of routing resources
 frozen_signoff_groute,frozen RTL 138005 cells,whole sign-off run on the globally routed database,,,,0,0 (no signal wires),154758,59.25%,gatesim equiv crossings drc pass; rtl open; timing power ir not run (no routed net)
 frozen_droute,frozen RTL 138005 cells,detailed route (stopped),,,,,,,,memory 15.2 GB at 10% and 29.4 GB at 20% of iteration 0 on a 47 GB machine; stopped three times
+routed_td_gplace,frozen RTL 138005 cells,timing-driven global placement,-1.5,-1.9,-19.9,,,134310,55.73%,rebuilt from a clean build folder; 50 minutes at 8 threads; ideal clocks
+routed_td_place,frozen RTL 138005 cells,placement and electrical repair,-2.0,-3.4,-19.5,,,136294,56.53%,ideal clocks
+routed_td_cts,frozen RTL 138005 cells,clock tree and hold repair,-47.7,-3031.1,4.7,,,149654,58.67%,11971 hold buffers; SRAM tap buffers fed one tree level above the leaf buffers
+routed_td_groute,frozen RTL 138005 cells,global route and hold repair,-76.2,-16142.4,-4.8,0,,151396,58.89%,1737 more hold buffers; 1021228 um of wire; 17.9% of routing resources
+droute_probe,frozen RTL 138005 cells,detailed route of the placed netlist without a clock tree (two iterations),,,,0,5728,,,memory probe at 6 threads; peak 23 GB; 38505 violations after the first iteration
+routed_droute,frozen RTL 138005 cells,detailed route,,,,0,0,151396,58.89%,five iterations (43434 5386 3747 103 0 violations) in 1 h 45 min at 14 threads; peak 47.7 GB with 2.5 GB in swap; 807299 um of wire
+routed_final,frozen RTL 138005 cells,fill and GDS with the platform's extraction,16.8,0.0,-21.4,0,0,151396,58.89%,timing with the platform's RC rules in the flow's own report; hold misses in both modes
