@@ -160,3 +160,104 @@ Setup came out 93 ps better than the estimate at global route, and hold
 21 ps worse, at ``reset_pin_n_q`` and on scan paths between neighbouring
 flops.
 
+
+The clock report on the routed layout (platform's extraction) gives register
+insertion of 220.5 to 251.8 ps at SS and 109.7 to 127.5 ps at FF, far below
+the estimates at global route (358 to 457 and 187 to 267 ps), and every SRAM
+22.4 to 25.2 ps ahead of its pin registers at SS (12.4 to 13.7 ps at FF),
+with its inputs holding by 17.4 ps at worst. The estimate at global route had
+put the two far taps 72 and 53 ps behind, so the long tap wires cost less
+than it said. The lead is still half of R10's.
+
+Whole sign-off run on the routed database
+-----------------------------------------
+
+``signoff run signoff/upt.toml --record -j 12`` started at 13:55 on the final
+database and GDS. These are its results as far as it had reported when this
+record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, rebuilt, size, design, bench, structure, coverage, equiv, mutants, placement, gatesim, grid, crossings
+     - pass
+   * - drc
+     - pass (on 131 of the die's 651 windows, with 79,098 markers in the 17
+       rules that stock blocks break too)
+   * - lvs, power, parasitics, corners
+     - pass; each failed only because its pending row had nothing left to
+       cover, and the rows are now removed
+   * - slack
+     - open: setup -60.4 ps at SS in func, 290 of 42,667 endpoints, -5.6 ns
+       in all; hold -0.1 ps at FF in func and shift on one scan path
+   * - electrical
+     - open: slew over 0.32 ns on 1,005 pins, up to 8.36 ns, and 4 ports
+       without a port buffer
+   * - rtl
+     - open: 3,897 of 20,833 registers differ over random cycles
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.060384 ns (at least 0), correlator.tap_combiner.product[27]$_DFFE_PP_/QN
+     to correlator.second_equalizer.sum_rows[54]$_DFFE_PP_/D; 290 of 42667 endpoints miss, by 5.6 ns in all
+   fail hold/func/FF: -0.000102 ns (at least 0), lane_odd.sample_3[7]$_DFF_P_/QN
+     to symbol_buffer[2].sram.write_data_q[33]$_DFF_P_/SI; 1 of 42667 endpoints miss
+   fail slew/func/SS: 1005 pins over; worst _231375_/A 8.361 ns (at most 0.32)
+   fail port_buffers: 4 ports meet logic with no buffer or pad between: dmp_ready, fft_valid, mac_ready, scan_out[0]
+
+Sign-off's setup figure is 77 ps worse than the flow's report on the
+platform's extraction, and its hold figure 21 ps better. The flow reads one
+set of RC rules for both corners; sign-off reads its own at each corner.
+
+The slew misses have one cause. Synthesis maps constants with ``hilomap
+-singleton``, so a single ``TIELOx1`` drives 804 constant pins across the die
+(net ``_000363_``), and the flow does not yet split tie cells and place them
+beside their loads (``repair_tie_fanout``). The flow has no ``buffer_ports``
+step, and four ports reach logic directly. Both are fixes to the flow, not to
+the RTL, for the next pass.
+
+The rtl check's cause was found on the floorplan database of this pass. Its
+run there gave 3,891 of 20,791 registers, 173 RTL registers without a
+partner and 131 netlist registers without one. Yosys recodes three state
+machines to one-hot (decoder, symbol writer, pass sequencer), folds the
+read-address registers of 14 queue read ports into their memories and
+rebuilds them as unnamed copies, and renames the words of two register
+arrays. The check cannot pair those registers, and 3,761 of the failing
+points lie downstream of them. The other 130 are the first-stage registers of
+the state and tap arbiters. An equivalence run of those two arbiters and the
+tap updater's write queue in Yosys proved every point. A synthesis with
+``memory -nordff -nowiden`` ahead of generic synthesis and ``synth -nofsm``
+left 16 of 21,018 on the same check. All 16 read two registers without reset
+that every load sets to 1, which synthesis ties high. That change reruns every
+stage, so it waits for the next pass.
+
+The project's own checks on the final database: the layout check passes
+(utilization 58.89%, SLVT 0.03%, 2,660 of 2,660 sliced registers within
+0.054 um, outline 1.4856, macros on their edges), and the scan shift
+simulation of the final netlist passes through all eight chains (229 s).
+
+Timing ECO
+----------
+
+The new ``eco`` stage extracts the routed database with the platform's rules,
+repairs hold with a 10 ps margin and routes the touched nets again. Its first
+run stopped in its incremental global route:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Read back from the guides of a routed database, the global route counts
+congestion that the first global route and the detailed route did not have.
+The stage now lets it through (``-allow_congestion``). The second run added
+199 hold buffers on 396 nets and left -5.95 ps within the margin
+(``RSZ-0064``), passed the incremental global route and pin access (19
+minutes at 6 threads), and was stopped at a fifth of its router's first
+iteration. Its router and the sign-off run together had put 30 GB in swap.
+The stage stays off by default until it has given a database.
+
+Not run in this pass: the clocks, sdc, constrained, exceptions, ir, routing
+and macros checks had not reported when this record was written, and the
+four-state simulation was not repeated, since the RTL has not changed.

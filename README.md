@@ -29,8 +29,8 @@ database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) | with the platform's extraction of the routed layout, +16.8 ps at SS (TNS 0) in the flow's own report; sign-off's figure is in `signoff/pending`. Estimated: -47.7 ps after the clock tree, -76.2 ps at global route | `runs/routed_pass.rst` |
-| hold | met at SS and FF | not met: -21.4 ps with the platform's extraction of the routed layout (13,708 hold buffers); the timing ECO stage is meant to repair it | `runs/routed_pass.rst` |
+| clock | 1.0625 GHz (941 ps) | not met: sign-off gives -60.4 ps at SS on the routed layout (290 endpoints). The flow's report with the platform's extraction gave +16.8 ps; estimated -47.7 ps after the clock tree, -76.2 ps at global route | `runs/routed_pass.rst` |
+| hold | met at SS and FF | not met: sign-off gives -0.1 ps at FF on one scan path (13,708 hold buffers); the flow's report with the platform's extraction gave -21.4 ps | `runs/routed_pass.rst` |
 | throughput | at most 1,390 cycles a symbol | 1,245 | sign-off bench, `+case=workload` |
 | fine phase loop | at most 12 cycles | 10 (lane assertion) | sign-off bench |
 | testbench | every run passes | 12 of 12 on the RTL, on the synthesized netlist and on the final netlist from random and all-ones starts | sign-off bench, gatesim |
@@ -41,7 +41,7 @@ database.
 | outline | about 3:2, derived at 56% | die 301.644 by 203.040 um (1.486) | layout check |
 | SLVT share | at most 28% of cells | 0.03% (50 cells) routed | layout check |
 | sliced registers | within one site of the plan | 2,660 of 2,660 after placement, after the tree, at global route and routed | layout check |
-| SRAM clock lead | about 50 ps ahead of the pin registers (design review R10) | not met: from 71.7 ps behind to 32.4 ps ahead at global route; the inputs hold by 2.5 ps through hold buffers | clock report |
+| SRAM clock lead | about 50 ps ahead of the pin registers (design review R10) | not met: 22.4 to 25.2 ps ahead at SS on the routed layout (platform's extraction); the inputs hold by 17.4 ps | clock report |
 | detailed routing, DRC, LVS | clean | 0 violations after five router iterations; sign-off's drc and lvs pass | `runs/routed_pass.rst` |
 
 Detailed routing of the 151,396-cell block finished with no violation after
@@ -53,12 +53,14 @@ streamed from it by `make final`. Its results, with the run record in
 
 | checks | result on the routed database |
 |---|---|
-| lock, rebuilt, size, design, bench, coverage, mutants, structure, equiv, gatesim (synthesized and final netlist), placement, grid, crossings | pass |
+| lock, rebuilt, size, design, bench, coverage, mutants, structure, equiv, gatesim (synthesized and final netlist), placement, grid, crossings, parasitics, corners | pass |
 | drc | pass on the windows that the deck ran on; antenna is not applicable, since ASAP7 has no antenna rules |
 | lvs | passes: the GDS's metal and vias traced to the cells' pins (ASAP7 has no LVS deck) |
 | power | passes, as an estimate, since the SRAMs' power is only what their typical view gives |
+| slack | open: setup -60.4 ps at SS (290 of 42,667 endpoints), hold -0.1 ps at FF on one scan path |
+| electrical | open: one tie cell drives 804 pins (slew up to 8.36 ns), and 4 ports have no port buffer |
 | rtl | open: 3,897 of 20,833 registers differ from the RTL over random cycles; the cause is the synthesis script (see `signoff/pending`) |
-| routing, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, ir, macros | the run had not finished when this was written |
+| routing, clocks, sdc, constrained, exceptions, ir, macros | the run had not reported these when this was written |
 
 ## Use
 
