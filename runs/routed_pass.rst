@@ -172,26 +172,51 @@ than it said. The lead is still half of R10's.
 Whole sign-off run on the routed database
 -----------------------------------------
 
-``signoff run signoff/upt.toml --record -j 12`` started at 13:55 on the final
-database and GDS. These are its results as far as it had reported when this
-record was written:
+``signoff run signoff/upt.toml --record -j 12`` ran on the final database and
+GDS for 2 h 9 min (the routing check alone took about two hours of it). It
+ended in ``SIGNOFF FAIL``, but only because nine pending rows written for the
+globally routed pass had nothing left to cover:
+
+.. code-block:: text
+
+   SIGNOFF FAIL upt (not signed off): 16 passed; failed: routing, power, ir, lvs, corners,
+   parasitics, sdc, constrained, exceptions; open: rtl, slack, clocks, electrical;
+   not applicable: frozen, antenna, levels, faults, record
+
+Each of the nine failed with the same line, such as ``fail pending/*: nothing
+fails under the pending row upt:routing: remove the row``, and passed every
+item of its own. Those rows are removed. The run wrote ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - lock, rebuilt, size, design, bench, structure, coverage, equiv, mutants, placement, gatesim, grid, crossings
+   * - lock, rebuilt, size, design, bench, structure, coverage, equiv,
+       mutants, placement, gatesim, grid, crossings, macros, goals
      - pass
+   * - routing
+     - pass: 0 of 152,593 signal nets open, 0 shorts, 0 rule violations,
+       806,572 um of wire and 1,545,457 vias
    * - drc
      - pass (on 131 of the die's 651 windows, with 79,098 markers in the 17
        rules that stock blocks break too)
-   * - lvs, power, parasitics, corners
-     - pass; each failed only because its pending row had nothing left to
-       cover, and the rows are now removed
+   * - lvs
+     - pass: metal and vias traced to the cells' pins, no device extracted
+   * - parasitics, corners, sdc, constrained, exceptions
+     - pass
+   * - power
+     - pass: 113.4 mW at TT on the workload (macros 49.1, clock 18.4,
+       leakage 1.5), an estimate since the SRAMs have typical views only
+   * - ir
+     - pass: 1.39% on VDD (9.7 mV at an SRAM tap buffer) and 2.55% on VSS
+       (17.8 mV at ``taps[3]``), fed at the 24 and 40 bump points
    * - slack
      - open: setup -60.4 ps at SS in func, 290 of 42,667 endpoints, -5.6 ns
        in all; hold -0.1 ps at FF in func and shift on one scan path
+   * - clocks
+     - open: clock slew 67.0 ps against 60 ps at TT on one register clock
+       pin; SS and FF pass
    * - electrical
      - open: slew over 0.32 ns on 1,005 pins, up to 8.36 ns, and 4 ports
        without a port buffer
@@ -258,6 +283,5 @@ minutes at 6 threads), and was stopped at a fifth of its router's first
 iteration. Its router and the sign-off run together had put 30 GB in swap.
 The stage stays off by default until it has given a database.
 
-Not run in this pass: the clocks, sdc, constrained, exceptions, ir, routing
-and macros checks had not reported when this record was written, and the
-four-state simulation was not repeated, since the RTL has not changed.
+Not run in this pass: the four-state simulation was not repeated, since the
+RTL has not changed, and the timing ECO did not finish.

@@ -27,5 +27,5 @@ routed_td_groute,frozen RTL 138005 cells,global route and hold repair,-76.2,-161
 droute_probe,frozen RTL 138005 cells,detailed route of the placed netlist without a clock tree (two iterations),,,,0,5728,,,memory probe at 6 threads; peak 23 GB; 38505 violations after the first iteration
 routed_droute,frozen RTL 138005 cells,detailed route,,,,0,0,151396,58.89%,five iterations (43434 5386 3747 103 0 violations) in 1 h 45 min at 14 threads; peak 47.7 GB with 2.5 GB in swap; 807299 um of wire
 routed_final,frozen RTL 138005 cells,fill and GDS with the platform's extraction,16.8,0.0,-21.4,0,0,151396,58.89%,timing with the platform's RC rules in the flow's own report; hold misses in both modes
-routed_signoff,frozen RTL 138005 cells,whole sign-off run on the routed database (partial when recorded),-60.4,-5600,-0.1,0,0,151396,58.89%,sign-off extraction; drc lvs power parasitics corners pass; slack electrical rtl open; slew from one tie cell on 804 pins
+routed_signoff,frozen RTL 138005 cells,whole sign-off run on the routed database,-60.4,-5600,-0.1,0,0,151396,58.89%,sign-off extraction; routing drc lvs power ir (2.55%) pass; slack clocks electrical rtl open; slew from one tie cell on 804 pins
 routed_eco_stopped,frozen RTL 138005 cells,timing ECO on the routed database (stopped in its detailed route),16.8,,-21.4,,,151595,,199 hold buffers on 396 nets; -5.95 ps left within the 10 ps margin; stopped to free memory for the sign-off run

@@ -42,25 +42,40 @@ database.
 | SLVT share | at most 28% of cells | 0.03% (50 cells) routed | layout check |
 | sliced registers | within one site of the plan | 2,660 of 2,660 after placement, after the tree, at global route and routed | layout check |
 | SRAM clock lead | about 50 ps ahead of the pin registers (design review R10) | not met: 22.4 to 25.2 ps ahead at SS on the routed layout (platform's extraction); the inputs hold by 17.4 ps | clock report |
-| detailed routing, DRC, LVS | clean | 0 violations after five router iterations; sign-off's drc and lvs pass | `runs/routed_pass.rst` |
+| detailed routing, DRC, LVS | clean | 0 violations after five router iterations; sign-off's routing, drc and lvs pass | `runs/routed_pass.rst` |
+| IR drop | at most 3% per rail | 1.39% on VDD, 2.55% on VSS (estimate: typical-only SRAM views) | sign-off ir |
 
 Detailed routing of the 151,396-cell block finished with no violation after
 five iterations, in 1 h 45 min at 14 threads. Its memory peaked at 47.7 GB,
 so a machine with 48 GB needs some swap for it (2.5 GB were used). The
-whole sign-off run was made on the routed database, with fill and a GDS
-streamed from it by `make final`. Its results, with the run record in
-`runs/routed_pass.rst`:
+whole sign-off run (`--record`, 2 h 9 min at `-j 12`) was made on the routed
+database, with fill and a GDS streamed from it by `make final`. It ended in
+`SIGNOFF FAIL` only because nine pending rows from the globally routed pass
+had nothing left to cover, and those rows are now removed. What stays open is
+on the pending list. The run record is `runs/routed_pass.rst`:
 
 | checks | result on the routed database |
 |---|---|
-| lock, rebuilt, size, design, bench, coverage, mutants, structure, equiv, gatesim (synthesized and final netlist), placement, grid, crossings, parasitics, corners | pass |
-| drc | pass on the windows that the deck ran on; antenna is not applicable, since ASAP7 has no antenna rules |
+| lock, rebuilt, size, design, bench, coverage, mutants, structure, equiv, gatesim (synthesized and final netlist), placement, macros, grid, crossings, goals | pass |
+| routing | passes: 0 of 152,593 signal nets open, no short, no rule violation, 806,572 um of wire |
+| drc | passes on the windows that the deck ran on; antenna is not applicable, since ASAP7 has no antenna rules |
 | lvs | passes: the GDS's metal and vias traced to the cells' pins (ASAP7 has no LVS deck) |
-| power | passes, as an estimate, since the SRAMs' power is only what their typical view gives |
+| parasitics, corners, sdc, constrained, exceptions | pass |
+| power | passes: 113.4 mW at TT on the workload, an estimate, since the SRAMs' power is only what their typical view gives |
+| ir | passes: 1.39% on VDD and 2.55% on VSS, fed at the bump points, against 3% (an estimate, for the same reason) |
 | slack | open: setup -60.4 ps at SS (290 of 42,667 endpoints), hold -0.1 ps at FF on one scan path |
+| clocks | open: clock slew 67.0 ps against 60 ps at TT on one register clock pin |
 | electrical | open: one tie cell drives 804 pins (slew up to 8.36 ns), and 4 ports have no port buffer |
 | rtl | open: 3,897 of 20,833 registers differ from the RTL over random cycles; the cause is the synthesis script (see `signoff/pending`) |
-| routing, clocks, sdc, constrained, exceptions, ir, macros | the run had not reported these when this was written |
+
+The project's own checks on the final database pass: the layout check
+(utilization 58.89%, SLVT 0.03%, 2,660 of 2,660 sliced registers in place,
+outline 1.486, macros on their edges) and the scan shift simulation (8 chains,
+each pattern back after exactly its length). The clock report gives 13,708
+hold buffers, register insertion of 220.5 to 251.8 ps at SS, and SRAMs
+clocked 22.4 to 25.2 ps ahead of their pin registers. The four-state
+simulation of the frozen RTL passes (400 cycles in CI, 2,000 cycles in
+`make four-state`).
 
 ## Use
 
