@@ -235,7 +235,8 @@ that 56% at 3:2 gives for it is fixed from here on:
      - 61,246
 
 The core margin is 2.16 um on every side. Later changes to the logic are ECOs
-on the routed database.
+on the routed database. The floorplan script takes this core as a setting, and
+stops where a netlist would need more than it at the starting utilization.
 
 .. list-table::
    :header-rows: 1

@@ -56,8 +56,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
 set rows [expr {2 * round($height / $row_height / 2)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set derived_height [expr {$rows * $row_height}]
+set derived_width [expr {$site_width * round($core_area / $derived_height / $site_width)}]
+puts [format "derived core %.3f x %.3f um" $derived_width $derived_height]
+
+# The outline was fixed at RTL freeze and never grows. A netlist that needs more
+# than the frozen core at the starting utilization stops the flow here.
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
+if {$derived_width * $derived_height > $core_width * $core_height * 1.001} {
+    error "floorplan: the netlist needs a core of [format %.3f $derived_width] x [format %.3f $derived_height] um, more than the frozen $core_width x $core_height um"
+}
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -65,6 +74,16 @@ initialize_floorplan -site [$site getName] \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# tie cells
+# Synthesis gives each constant one tie cell for the whole die, and one of them
+# drove 804 pins in the first routed layout. Each load gets a tie cell of its own,
+# which global placement puts beside it.
+foreach {tie} [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout $library/$cell/$port
+}
 
 set summary [format "cells %.1f um2, macros %.1f um2, taps about %d\ncore %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
     $cell_area $macro_area [expr {round($taps)}] $core_width $core_height $die_width $die_height \

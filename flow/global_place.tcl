@@ -16,6 +16,11 @@ place_pins -hor_layers M4 -ver_layers M5
 source flow/scan.tcl
 scan_stitch_chains $::env(SCAN_CHAINS)
 
+# port buffers
+# Every port meets one buffer placed at its pin, so that the port's load and the
+# path inside the block do not depend on where the logic lands.
+buffer_ports
+
 # global placement
 # CI places without the timing-driven passes, whose virtual repair takes most of
 # the stage's 45 minutes at this size.

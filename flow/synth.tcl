@@ -30,6 +30,13 @@ foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
 read_slang --top $::env(DESIGN) --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
+# register arrays
+# Arrays become one flop per word and bit before generic synthesis. Read-port
+# flop merging and word widening would clone or rename RTL registers, and the
+# RTL comparison in sign-off pairs registers by name.
+yosys proc
+memory -nordff -nowiden
+
 # generic synthesis, one module at a time
 # Units are mapped with their hierarchy so that the lanes are mapped once and equal
 # registers in different units are never merged. The design is flattened at the end.
@@ -37,7 +44,9 @@ hierarchy -check -top $::env(DESIGN)
 # script gave 190,000 cells against 155,000 with area recovery, while Yosys's
 # ripple chains left a 26-bit add 610 ps late before placement. Han-Carlson
 # with area recovery costs no cells over ripple and took 145 ps off that.
-synth -top $::env(DESIGN) -booth -noabc -extra-map +/choices/han-carlson.v
+# State machines keep their RTL encoding, because one-hot recoding renames their
+# state registers.
+synth -top $::env(DESIGN) -booth -noabc -nofsm -extra-map +/choices/han-carlson.v
 select -assert-none {t:$dlatch} {t:$_DLATCH*}
 
 # register names

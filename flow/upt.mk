@@ -42,6 +42,9 @@ export PLACE_SITE := asap7sc7p5t
 export CORE_UTILIZATION := 0.56
 export CORE_ASPECT := 1.5
 export CORE_MARGIN_UM := 2.16
+# outline at RTL freeze (56% at 3:2 for the frozen netlist)
+export CORE_WIDTH_UM := 297.324
+export CORE_HEIGHT_UM := 198.720
 export MACRO_EDGE_GAP_UM := 2
 export PIN_CHANNEL_UM := 10
 export MACRO_HALO_UM := 1

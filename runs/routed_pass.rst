@@ -283,5 +283,31 @@ minutes at 6 threads), and was stopped at a fifth of its router's first
 iteration. Its router and the sign-off run together had put 30 GB in swap.
 The stage stays off by default until it has given a database.
 
+Flow changes for the next pass
+------------------------------
+
+Three misses above have their cause in the flow, and the flow now carries
+the fixes. None of them has been through a routed pass yet.
+
+- Synthesis runs ``memory -nordff -nowiden`` ahead of generic synthesis and
+  ``synth -nofsm``, so registers keep the RTL's names and encodings. The
+  netlist has 136,146 cells (30,952 um2) against 138,005 (31,080 um2).
+- The floorplan takes the frozen core of 297.324 by 198.720 um as a setting
+  and stops if a netlist needs more at 56%. The new netlist would derive
+  296.946 by 198.180 um.
+- Each constant load gets a tie cell of its own at the floorplan (805 low and
+  59 high), and global placement puts it beside the load.
+- Global placement buffers every port (``buffer_ports``) after the scan
+  chains are stitched.
+
+``make ci`` passed with these changes from an empty build folder in 30
+minutes at 8 threads, beside the last part of the sign-off run: the early
+sign-off run, the floorplan check, the layout check at global placement
+(utilization 55.90%, 2,660 of 2,660 sliced registers in place), the scan shift
+simulation and the four-state run. Global placement without the
+timing-driven passes gave -2,374 ps with ideal clocks and no repair, against
+-1,948 ps before. That figure has no repair in it and says little, and the
+timing-driven placement of the new netlist has not been run.
+
 Not run in this pass: the four-state simulation was not repeated, since the
 RTL has not changed, and the timing ECO did not finish.

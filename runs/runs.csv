@@ -29,3 +29,4 @@ routed_droute,frozen RTL 138005 cells,detailed route,,,,0,0,151396,58.89%,five i
 routed_final,frozen RTL 138005 cells,fill and GDS with the platform's extraction,16.8,0.0,-21.4,0,0,151396,58.89%,timing with the platform's RC rules in the flow's own report; hold misses in both modes
 routed_signoff,frozen RTL 138005 cells,whole sign-off run on the routed database,-60.4,-5600,-0.1,0,0,151396,58.89%,sign-off extraction; routing drc lvs power ir (2.55%) pass; slack clocks electrical rtl open; slew from one tie cell on 804 pins
 routed_eco_stopped,frozen RTL 138005 cells,timing ECO on the routed database (stopped in its detailed route),16.8,,-21.4,,,151595,,199 hold buffers on 396 nets; -5.95 ps left within the 10 ps margin; stopped to free memory for the sign-off run
+next_pass_ci,frozen RTL with register-keeping synthesis (136146 cells),make ci: global placement without timing-driven passes,-2374.0,-1526701,,,,137231,55.90%,tie cell per constant load; port buffers; frozen outline as a setting; ideal clocks and no repair

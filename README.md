@@ -25,6 +25,12 @@ it is a core of 297.324 by 198.720 um (59,084 um2) and a die of 301.644 by
 203.040 um (61,246 um2). Later changes to the logic are ECOs on the routed
 database.
 
+Since the routed pass, synthesis keeps the RTL's register names and state
+encodings, so that sign-off can pair every register with the RTL. The same
+RTL then synthesizes to 136,146 cells, and the floorplan keeps the frozen
+outline as a setting. The routed database and figures below were made before
+that change (`runs/routed_pass.rst`).
+
 ## Targets and results
 
 | target | specification | measured | run |
