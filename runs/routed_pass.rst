@@ -232,6 +232,40 @@ item of its own. Those rows are removed. The run wrote ``runs/signoff.csv``.
    fail slew/func/SS: 1005 pins over; worst _231375_/A 8.361 ns (at most 0.32)
    fail port_buffers: 4 ports meet logic with no buffer or pad between: dmp_ready, fft_valid, mac_ready, scan_out[0]
 
+The drop by region, read from sign-off's voltage files for each supply pin
+(the die cut into a west, middle and east third on each half, against the
+0.7 V of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - VDD drop (mV)
+     - VSS rise (mV)
+   * - north-west (symbol buffer)
+     - 9.74 (1.39%)
+     - 17.48 (2.50%)
+   * - north, middle
+     - 6.88 (0.98%)
+     - 9.06 (1.29%)
+   * - north-east (demapper port)
+     - 6.60 (0.94%)
+     - 14.10 (2.01%)
+   * - south-west (minislot map, FFT port)
+     - 7.31 (1.04%)
+     - 15.34 (2.19%)
+   * - south, middle
+     - 9.14 (1.31%)
+     - 11.44 (1.63%)
+   * - south-east (loop state and taps)
+     - 8.49 (1.21%)
+     - 17.84 (2.55%)
+
+Every region is within the 3% of the specification on both rails, and the
+worst points sit at clock buffers and SRAM pins near the SRAM rows. VSS drops
+more than VDD everywhere, although it has 40 feed points to VDD's 24, which
+is not yet explained.
+
 Sign-off's setup figure is 77 ps worse than the flow's report on the
 platform's extraction, and its hold figure 21 ps better. The flow reads one
 set of RC rules for both corners; sign-off reads its own at each corner.
@@ -258,10 +292,13 @@ left 16 of 21,018 on the same check. All 16 read two registers without reset
 that every load sets to 1, which synthesis ties high. That change reruns every
 stage, so it waits for the next pass.
 
-The project's own checks on the final database: the layout check passes
-(utilization 58.89%, SLVT 0.03%, 2,660 of 2,660 sliced registers within
-0.054 um, outline 1.4856, macros on their edges), and the scan shift
-simulation of the final netlist passes through all eight chains (229 s).
+The project's own checks, as ``make signoff`` runs them: the layout check
+passes on the placed, clock-tree and final databases (utilization 56.53%,
+58.67% and 58.89%, SLVT at most 0.03%, 2,660 of 2,660 sliced registers within
+0.054 um, outline 1.4856, macros on their edges). The scan shift simulation
+of the final netlist passes through all eight chains (229 s), and the
+2,000-cycle four-state run of the RTL passes (586 s). The clock report is
+given above.
 
 Timing ECO
 ----------
@@ -309,5 +346,5 @@ timing-driven passes gave -2,374 ps with ideal clocks and no repair, against
 -1,948 ps before. That figure has no repair in it and says little, and the
 timing-driven placement of the new netlist has not been run.
 
-Not run in this pass: the four-state simulation was not repeated, since the
-RTL has not changed, and the timing ECO did not finish.
+Not run in this pass: the timing ECO did not finish, and no second whole
+sign-off run was made with the nine stale pending rows removed.
