@@ -107,8 +107,10 @@ four-state simulation for 400 cycles. Other targets:
 | `python3 model/gen_cases.py` | regenerates the testbench cases from the reference model |
 
 `THREADS` (default 4) pins the thread count of every run. `make ci` took
-21.5 minutes at 8 threads (`.ci/run`'s default) from a fresh clone with an
-empty `HOME`. The routed pass in `runs/routed_pass.rst` ran every stage to
+31 minutes at 8 threads (`.ci/run`'s default) from a fresh clone of commit
+374fa3a with an empty `HOME`, against 21.5 minutes before the tie cells,
+port buffers and register-keeping synthesis. Most of it is synthesis,
+the power grid, global placement and the mutants. The routed pass in `runs/routed_pass.rst` ran every stage to
 global route at 8 threads and detailed routing at 14. The timing ECO
 (`make eco`, then `make final TIMING_ECO=1`) repairs hold on the extracted
 parasitics of the routed database and routes the touched nets again. It is
