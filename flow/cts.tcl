@@ -175,7 +175,7 @@ report_clock_slews $out/clock_slew_before_repair.txt
 # Setup repair takes every failing endpoint, with a margin for what the flow's
 # parasitics miss against sign-off's extraction, and is bounded by passes.
 if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
+    repair_setup_in_slices -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
         -max_passes $::env(REPAIR_SETUP_PASSES) -verbose
     restore_slice_masters
 }

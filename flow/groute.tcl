@@ -35,14 +35,15 @@ report_worst_slack -min
 # FIRM, and the legalizing of one that setup repair resized stopped the stage
 # (ODB-0359). The sliced registers are therefore released for the repair and
 # set back at their planned places after it, where the legalizer moves their
-# neighbours.
+# neighbours. Setup repair may not widen a scan flop (repair_setup_in_slices),
+# so that the footprint rule takes back none of its gains.
 if {$::env(GROUTE_REPAIR)} {
     foreach inst $slice_instances {
         $inst setPlacementStatus PLACED
     }
     repair_design
     if {$::env(REPAIR_SETUP)} {
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
+        repair_setup_in_slices -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
             -max_passes $::env(REPAIR_SETUP_PASSES)
         restore_slice_masters
     }

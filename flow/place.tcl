@@ -23,7 +23,7 @@ estimate_parasitics -placement
 
 # setup repair
 if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
+    repair_setup_in_slices -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
         -max_passes $::env(REPAIR_SETUP_PASSES) -verbose
 }
 restore_slice_masters
