@@ -39,10 +39,10 @@ CTS_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_
   $(REPAIR_SETTINGS)
 GROUTE_INPUTS := flow/groute.tcl flow/slice_masters.tcl flow/upt_setup.tcl $(SDC_FUNC)
 GROUTE_SETTINGS := $(CTS_SETTINGS) GROUTE_ADJUSTMENT GROUTE_REPAIR
-DROUTE_INPUTS := flow/droute.tcl flow/upt_setup.tcl $(SDC_FUNC)
+DROUTE_INPUTS := flow/droute.tcl flow/routed_timing.tcl flow/upt_setup.tcl $(SDC_FUNC)
 DROUTE_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   DROUTE_END_ITERATION
-ECO_INPUTS := flow/eco.tcl flow/slice_masters.tcl flow/upt_setup.tcl $(SDC_FUNC)
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/routed_timing.tcl flow/slice_masters.tcl flow/upt_setup.tcl $(SDC_FUNC)
 ECO_SETTINGS := $(CTS_SETTINGS) GROUTE_ADJUSTMENT DROUTE_END_ITERATION
 FINAL_INPUTS := flow/finish.tcl flow/upt_setup.tcl
 FINAL_SETTINGS := $(SETUP_SETTINGS) ROUTED_DB FILL_CELLS GDS_FILES KLAYOUT_TECH GDS_ALLOW_EMPTY
@@ -113,12 +113,13 @@ groute: cts
 	  env MODE=shift STAGE=groute $(OPENROAD) flow/report.tcl)
 
 droute: groute
-	$(call run_stage,droute,groute,$(DROUTE_INPUTS),$(DROUTE_SETTINGS),$(BUILD_DIR)/droute/upt_routed.odb,\
-	  $(OPENROAD) flow/droute.tcl)
+	$(call run_stage,droute,groute,$(DROUTE_INPUTS),$(DROUTE_SETTINGS),$(BUILD_DIR)/droute/upt_routed.spef,\
+	  sh -c '$(OPENROAD) flow/droute.tcl && STAGE=droute $(OPENROAD) flow/routed_timing.tcl')
 
 eco: droute
 	$(call run_stage,eco,droute,$(ECO_INPUTS),$(ECO_SETTINGS),$(BUILD_DIR)/eco/upt_eco.odb,\
-	  $(OPENROAD) flow/eco.tcl)
+	  sh -c '$(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_route.tcl && \
+	    STAGE=eco $(OPENROAD) flow/routed_timing.tcl')
 
 # The GDS is streamed from the final DEF, with the LEF paths of the layout
 # technology counted from the DEF's folder. The timing ECO runs ahead of it

@@ -1,4 +1,5 @@
-# Timing ECO of routed upt: hold repair on extracted parasitics, then an incremental route
+# Timing ECO of routed upt: hold and setup repair on extracted parasitics, then
+# an incremental global route of the nets that the repair touched
 set_thread_count $::env(THREADS)
 set out $::env(BUILD_DIR)/eco
 file mkdir $out
@@ -29,14 +30,15 @@ foreach inst [$block getInsts] {
 # Global routing stays open, so that the nets that the repair touches get new
 # guides and the rest keep theirs.
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5 -verbose
 # Setup repair here only resizes and swaps flavours. Its buffering moves build
 # trees from the global route, which a routed database holds only as guides, and
-# stopped with RSZ-0074 (a net's route reached 1 of its 17 pins).
+# stopped with RSZ-0074 (a net's route reached 1 of its 17 pins). Hold repair
+# comes after it, so that a resized cell's faster path is seen by hold repair.
 if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
+    repair_setup_in_slices -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 \
         -max_passes $::env(REPAIR_SETUP_PASSES) -skip_buffering -skip_gate_cloning -verbose
 }
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5 -verbose
 restore_slice_masters
 
 # Only new and resized cells may move. The others are locked while the
@@ -85,17 +87,8 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 # (no violation) did not have. The few new nets are routed through it, and the
 # detailed router settles them.
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITERATION) \
-    -verbose 1
-
 global_connect
-write_db $out/upt_eco.odb
 
-# figures with the functional constraints
-set ::scan_free 0
-read_sdc $::env(SDC_FUNC)
-extract_to_spef $out/upt_eco.spef
-read_corner_spef $out/upt_eco.spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
+# The detailed route runs in a session of its own (flow/eco_route.tcl), which
+# holds no timing graph or resizer beside the router's own data.
+write_db $out/upt_eco_placed.odb

@@ -1,0 +1,16 @@
+# Parasitics and timing of routed upt after STAGE (droute or eco): the
+# extracted SPEF, written beside the database and read back for each corner.
+# The timing ECO reads the detailed route's SPEF.
+set_thread_count $::env(THREADS)
+set stage $::env(STAGE)
+set out $::env(BUILD_DIR)/$stage
+set name [dict get {droute upt_routed eco upt_eco} $stage]
+set design_input $out/$name.odb
+source flow/upt_setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+extract_to_spef $out/$name.spef
+read_corner_spef $out/$name.spef
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
