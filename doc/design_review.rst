@@ -372,9 +372,11 @@ row names the run record that shows the figures before and after the fix.
      - The database is written before any extraction, and the ECO reads the
        SPEF that detailed routing wrote after its own database. Its setup
        repair only resizes, since a buffering move stopped on a routed
-       database's guides (RSZ-0074). The ECO has not yet been run through its
-       detailed route, so its time, memory and rerouted nets are open.
-     - ``flow/eco.tcl``; run record "Closure pass"
+       database's guides (RSZ-0074). The ECO writes its placed database and
+       routes in a session of its own that reads the database alone, and
+       counts the nets that it routes again.
+     - ``flow/eco.tcl``, ``flow/eco_route.tcl``; run record "Closure pass:
+       repair that keeps its gains, and detailed routing"
    * - L3
      - Setup repair was off by default, took 20% of the failing endpoints when
        on, and every repair returned the sliced registers to ``SDFHx1`` of one
@@ -383,7 +385,12 @@ row names the run record that shows the figures before and after the fix.
      - Setup repair runs on every failing endpoint after placement, the tree
        and global route, with a 10 ps margin and 10 passes. A sliced register
        keeps the flavour that repair gives it and only its width is held.
-     - run record "Closure pass", stage table
+       Returning widened registers to their width after the repair took the
+       global route's slack from +10.0 ps to -20.6 ps, so setup repair now
+       runs with the wider scan flops barred: after the tree +7.7 ps (was
+       -25.7 ps), at global route -10.1 ps (was -65.5 ps).
+     - run records "Closure pass", stage table, and "Closure pass: repair
+       that keeps its gains, and detailed routing"
    * - L4
      - 13,708 hold buffers (9% of the cells), all ``BUFx2``: 4,578 on scan
        hops, 2,432 on SRAM inputs and 6,698 on functional paths.

@@ -47,3 +47,8 @@ routed_eco_setup_stopped,frozen RTL 138005 cells,timing ECO with setup repair on
 closure_groute,closure RTL 136116 cells,global route with repair (columns from a first placement),-55.0,-2381.5,1.2,0,,141729,57.48%,repair reached +10.0 ps before legalizing and the incremental route; 204 more hold buffers; 1156882 um of wire; 20.86%; 62 minutes at 12 threads
 closure_cts_spaced,closure RTL 136116 cells,tree with buffers at most 40 um apart (no wire split after it),-25.7,-703.7,2.0,,,,,register insertion 366 to 444 ps at SS (was 386 to 554); 1613 hold buffers; clock pin slew 35.0 ps at SS; -balance_levels alone changed nothing
 closure_groute_spaced,closure RTL 136116 cells,global route with repair from the tree with buffers 40 um apart,-65.5,-653.0,-2.3,0,,,,first route -54.2 ps; repair reached +10.0 ps before legalizing and the incremental route; 1149962 um of wire; 20.74%; 40 minutes at 12 threads; worst ends at tap_updater.write_queue.entries[0][80]
+closure_groute_probe,closure RTL 136116 cells,global route stage with a report after each step (tree of 56120f3; stopped in the incremental route),-20.6,,,,,,,first route -54.2; after electrical repair -55.6; setup repair +10.0; returning 23 widened sliced registers to their width -20.6; 4 threads
+closure_droute_stopped,closure RTL 136116 cells,detailed route of closure_groute_spaced (stopped in iteration 2),,,,,,,,40792 violations after iteration 0 (39 min) and 5190 after iteration 1 (48 min); router peak 46.5 GB at 12 threads with both corners' Liberty loaded; the machine swapped 11 GB; stopped to free the machine for the rebuilt stages
+closure_place_nowiden,closure RTL 136116 cells,placement with setup repair barred from wider scan flops,12.3,0.0,,,,137810,56.36%,same global placement as closure_groute_spaced; 10 min at 3 threads
+closure_cts_nowiden,closure RTL 136116 cells,tree with setup repair barred from wider scan flops,7.7,0.0,3.1,,,140892,57.33%,1627 HB hold buffers; clock pin slew 35.0 ps at SS; 19 min at 3 threads
+closure_groute_nowiden,closure RTL 136116 cells,global route with setup repair barred from wider scan flops,-10.1,-34.1,-4.2,0,,141189,57.38%,first route -191.0 (-60.4 after electrical repair); setup repair +10.0; 56 hold buffers; 1154961 um of wire; 20.87%; worst ends at tap_updater.write_queue.entries[0][81]; layout check all pass (5920 sliced registers within one site); 45 min at 12 threads

@@ -1,0 +1,115 @@
+Closure pass: repair that keeps its gains, and detailed routing
+===============================================================
+
+This record continues the run record "Closure pass". It finds why setup
+repair's gains were lost between the repair and the stage's figures, rebuilds
+the stages after global placement with the cause removed, and takes the result
+through detailed routing. Every stage ran from ``make`` at a fixed thread
+count, given with each figure. Figures are at SS in the functional mode unless
+the text says otherwise.
+
+Where the global route's repair went
+------------------------------------
+
+The global route from the tree with buffers 40 um apart (commit 56120f3) read
+-65.5 ps (TNS -653 ps), although its setup repair had reported +10.0 ps. A
+copy of the stage's script with a timing report after each step, run on the
+same tree database at 4 threads, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+   * - first global route
+     - -54.2
+   * - electrical repair
+     - -55.6
+   * - setup repair (675 cells resized, 538 of them to another flavour,
+       17 buffers, 7 clones)
+     - +10.0
+   * - footprint rule: 23 widened sliced registers returned to ``SDFHx1``
+     - -20.6
+   * - hold repair (79 HB buffers), legalizing
+     - -20.6 (parasitics of moved cells not yet updated)
+   * - incremental route and the stage's figures
+     - -65.5 (the stage's own run; the probe was stopped before this step)
+
+The footprint rule (a sliced register keeps its planned width, since a wider
+one overlaps its FIRM neighbour) took back 31 ps of what the repair had won,
+and the same rule had run after setup repair at placement (8 registers) and
+after the tree (19 registers). Setup repair now runs with every scan flop
+wider than the planned one barred (``repair_setup_in_slices`` in
+``flow/slice_masters.tcl``), so it buffers or resizes around a register
+instead of widening it. Registers outside the slices are barred from widening
+too, since the resizer has no per-instance choice of masters. Electrical and
+hold repair may still widen a sliced register, and the rule returns it after
+them.
+
+The rest of the loss in the old global route, from -20.6 ps to -65.5 ps, was
+not split between the legalizer and the incremental route, since the probe was
+stopped to free the machine.
+
+Stages rebuilt from the same global placement
+---------------------------------------------
+
+The placement, tree and global route were run again from the global placement
+of the closure pass (same RTL, slice plan and settings; commit a8f6be7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before (ps, WNS / TNS / hold)
+     - after (ps, WNS / TNS / hold)
+     - time
+   * - placement and setup repair
+     - -19.1 / -142.3 / -
+     - +12.3 / 0 / -
+     - 10 min at 3 threads
+   * - tree, setup and hold repair
+     - -25.7 / -703.7 / +2.0
+     - +7.7 / 0 / +3.1
+     - 19 min at 3 threads
+   * - global route, first route
+     - -54.2 / - / -
+     - -191.0 / - / -9.5
+     -
+   * - global route, after electrical repair
+     - -55.6
+     - -60.4 / -1,903.9 (start of setup repair)
+     -
+   * - global route, setup repair
+     - +10.0
+     - +10.0 (544 resized, 54 buffers, 5 clones)
+     -
+   * - global route, stage figures
+     - -65.5 / -653.0 / -2.3
+     - -10.1 / -34.1 / -4.2
+     - 45 min at 12 threads (the first 8 min at 3)
+
+After the tree the repair added 1,627 HB hold buffers, and the worst clock pin
+slew was 35.0 ps at SS. The first global route's -191.0 ps fell to -60.4 ps in
+electrical repair (slew, capacitance and wire length: 64 buffers on 38 nets),
+ahead of setup repair; which net caused it was not read. In the stage's
+figures the worst path still ends at a sliced write-queue register of the tap
+updater (``tap_updater.write_queue.entries[0][81]``), launched by
+``lane_even.valid[8]``: the queue's select fans out to 63 and 91 loads through
+two placement buffers, and the last net reaches the register through two wire
+buffers. After setup repair, six registers that electrical repair had widened
+were returned to their width; the stage runs electrical repair ahead of setup
+repair, so those six may have cost slack.
+
+The clock report on the global-routed database (global-route parasitics,
+2 threads) gives register insertion of 369.9 to 464.2 ps at SS and 191.1 to
+260.3 ps at FF, and 1,802 hold buffers: 174 on scan hops, 1,628 on functional
+paths and none on SRAM inputs (317 after the earlier tree). The SRAMs lead
+their pin registers by -0.4 to +32.9 ps at SS and -12.5 to +15.5 ps at FF;
+``taps[2]`` and ``taps[3]`` are clocked after their registers at FF, and the
+worst SRAM input hold slack is -4.2 ps at ``taps[2]``, which is also the
+stage's worst hold. The clock pins' slew at TT is 37.4 ps at worst
+(``lane_even.tap_5[2]``), against the limit of 60 ps; the SRAM clock pins
+read 34.2 to 89.6 ps at TT. The layout check at the route stage on this
+database passes every item: 57.38% utilization, 0.68% SLVT, all 5,920 sliced
+registers within one site of the plan, the outline and the macros on their
+edges.
