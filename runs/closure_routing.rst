@@ -113,3 +113,60 @@ read 34.2 to 89.6 ps at TT. The layout check at the route stage on this
 database passes every item: 57.38% utilization, 0.68% SLVT, all 5,920 sliced
 registers within one site of the plan, the outline and the macros on their
 edges.
+
+Detailed route
+--------------
+
+The stopped detailed route of the earlier global route (``closure_droute_stopped``)
+showed the router's memory: 46.5 GB at its peak in the second iteration at
+12 threads, with both corners' Liberty and the timing graph loaded beside it,
+and 11 GB of swap in use on the 47 GB machine. The router now runs in a
+session that reads the database alone, and extraction and timing follow in a
+session of their own (commit f1d11f8).
+
+The rebuilt global route was then routed at 12 threads (``make droute``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - violations after it
+     - time
+     - router's peak memory
+   * - pin access
+     -
+     - 12 min
+     - 4.1 GB
+   * - iteration 0
+     - 40,182
+     - 41 min
+     - 46.4 GB
+   * - iteration 1
+     - 5,281
+     - 48 min
+     - 47.7 GB
+   * - iteration 2
+     - 3,415
+     - 29 min
+     - 47.7 GB
+   * - iteration 3
+     - 109
+     - 14 min
+     - 47.7 GB
+   * - iteration 4 and the last pass
+     - 0
+     - 1 min
+     - 47.7 GB
+
+The route ends with no violation, 922,525 um of wire and 1,510,990 vias, in
+2 h 14 min of routing (2 h 33 min for the stage with its timing session). The
+stage's maximum resident size was 48.8 GB (``time``), and the machine used up
+to 1.2 GB of swap in iteration 1. Leaving the Liberty out did not bring the
+peak down (47.7 GB against 46.5 GB before, on a different route): the
+router's own data is the peak, and there is no headroom on a 48 GB machine.
+This stays open.
+
+Timing on the extracted SPEF, read back for each corner: setup -20.7 ps (TNS
+-35.4 ps) and hold -8.4 ps, against -10.1 ps and -4.2 ps at global route.
+``report_parasitic_annotation`` found 200 drivers without parasitics; which
+nets they are was not read in this run.

@@ -15,9 +15,11 @@ The block is **not signed off**. The RTL passes its testbench, coverage and
 mutant checks. The flow has run from a clean checkout to a detailed-routed
 database with no routing violation and a GDS (routed pass, commit 1c3dc2d),
 and the whole sign-off run was made on it. The closure pass that followed
-(`runs/closure_pass.rst`) fixed the flow's faults found in that layout and
-has been taken through global route, where it misses setup by 55 ps; it has
-not been routed or signed off.
+(`runs/closure_pass.rst`, `runs/closure_routing.rst`) fixed the flow's faults
+found in that layout. With setup repair no longer undone by the slice
+footprint rule (commit a8f6be7) it reaches global route at -10.1 ps setup and
+-4.2 ps hold, and has been taken through detailed routing; it has not yet been
+through the timing ECO or a sign-off run.
 Every sign-off check that does not pass is listed in `signoff/pending` with
 its figure.
 
@@ -37,14 +39,15 @@ are unchanged. With register-keeping synthesis the RTL now synthesizes to
 
 Figures come from two passes. The routed pass (commit 1c3dc2d, record
 `runs/routed_pass.rst`) is the last one routed and signed off. The closure
-pass (flow of commit f31f92f with the global-route fix of 0ddf25e, record
-`runs/closure_pass.rst`) has been taken through global route. Sign-off figures are at SS for setup
-and FF for hold.
+pass (records `runs/closure_pass.rst` and `runs/closure_routing.rst`) was
+rebuilt after global placement with the flow of commit a8f6be7 and taken
+through detailed routing. Sign-off figures are at SS for setup and FF for
+hold.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) | not met. Routed pass: sign-off -60.4 ps (290 endpoints, TNS -5.6 ns). Closure pass: -19.1 ps after placement, -29.5 ps after the tree, -55.0 ps at global route (estimates) | `routed_signoff`, 1c3dc2d; `closure_place`, `closure_cts`, `closure_groute` |
-| hold | met at SS and FF | not met. Routed pass: sign-off -0.1 ps on one scan path. Closure pass: +1.2 ps at global route (estimate) | as above |
+| clock | 1.0625 GHz (941 ps) | not met. Routed pass: sign-off -60.4 ps (290 endpoints, TNS -5.6 ns). Closure pass: +12.3 ps after placement, +7.7 ps after the tree, -10.1 ps (TNS -34 ps) at global route (estimates) | `routed_signoff`, 1c3dc2d; `closure_place_nowiden`, `closure_cts_nowiden`, `closure_groute_nowiden`, a8f6be7 |
+| hold | met at SS and FF | not met. Routed pass: sign-off -0.1 ps on one scan path. Closure pass: +3.1 ps after the tree, -4.2 ps at global route at an SRAM input of `taps[2]` (estimates) | as above |
 | flow's routed timing against sign-off | within a few ps | -60.4 ps setup and -0.6 ps hold from the flow's report on the routed pass's database, against sign-off's -60.4 and -0.1 | `routed_correlation` |
 | throughput | at most 1,390 cycles a symbol | 1,245 | sign-off bench, `+case=workload` |
 | fine phase loop | at most 12 cycles | 10 (lane assertion) | sign-off bench |
@@ -55,36 +58,31 @@ and FF for hold.
 | size | about 48,000 cells; sign-off bar 144,000 synthesized | 136,116 synthesized, 2.8 times the estimate | synthesis, closure pass |
 | starting utilization | 56% | 55.88% at the floorplan; 57.42% after the tree | layout check, closure pass |
 | outline | about 3:2, at most 61,246 um2 | die 301.644 by 203.040 um (61,246 um2, 1.486) | layout check |
-| SLVT share | at most 28% of cells | 0.47% after the tree | layout check, `closure_cts` |
-| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place after placement and after the tree (2,532 SRAM pin, 2,256 lane, 1,132 tap path); table in `doc/slice_plan.csv` | layout check, closure pass |
-| clock slew | at most 60 ps at TT | routed pass: 67.0 ps on one pin (sign-off). Closure pass: 33.5 ps after the tree, 36.0 ps at global route (estimates) | clock report, `closure_cts`, `closure_groute` |
-| SRAM clock lead | about 50 ps ahead of the pin registers (design review R10) | not met. Closure pass after the tree: -7.8 to +30.9 ps at SS, -10.6 to +13.2 ps at FF, inputs hold by 3.2 ps with 317 hold buffers on SRAM inputs | clock report, `closure_cts` |
-| hold buffers | few | 2,106 after the tree (161 scan, 317 SRAM, 1,628 functional) and 2,316 at global route, against 11,971 and 13,708 in the routed pass | clock report, `closure_cts`, `closure_groute` |
+| SLVT share | at most 28% of cells | 0.68% at global route | layout check, `closure_groute_nowiden` |
+| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place at global route (2,532 SRAM pin, 2,256 lane, 1,132 tap path); table in `doc/slice_plan.csv` | layout check, `closure_groute_nowiden` |
+| clock slew | at most 60 ps at TT | routed pass: 67.0 ps on one pin (sign-off). Closure pass: 37.4 ps at global route (estimate) | clock report, `closure_groute_nowiden` |
+| SRAM clock lead | about 50 ps ahead of the pin registers (design review R10) | not met. Closure pass at global route: -0.4 to +32.9 ps at SS, -12.5 to +15.5 ps at FF, worst SRAM input hold -4.2 ps, no hold buffer on SRAM inputs (estimates) | clock report, `closure_groute_nowiden` |
+| hold buffers | few | 1,802 at global route (174 scan, 0 SRAM, 1,628 functional), against 13,708 in the routed pass | clock report, `closure_groute_nowiden` |
 | detailed routing, DRC, LVS | clean | routed pass: 0 violations, sign-off's routing, drc and lvs pass. Closure pass: not routed yet | `routed_droute`, `routed_signoff` |
 | IR drop | at most 3% per rail | routed pass: 1.39% on VDD, 2.55% on VSS (estimate: typical-only SRAM views) | sign-off ir, 1c3dc2d |
 | power | no limit | routed pass: 113.4 mW at TT (estimate) | sign-off power, 1c3dc2d |
 
 Of the findings of the reading of the routed pass (design review L1 to L10),
 these are shown fixed by runs: the flow's routed timing agrees with sign-off
-on the same database (L1), setup repair covers every endpoint (L3), the hold
-buffers fell to a sixth after the tree (L4), the density follows the outline
-(L5), every register of the lanes and the tap path is sliced and held in place
-through the tree (L6), the tree meets the clock slew at TT on placement
-parasitics (L7), and the hand-off views are built and checked, so far on the
-routed pass's database (L10). Fixed in the flow but not yet shown by a run: the
-ECO writes its database before extraction (L2). Open: setup and hold timing,
-the SRAM clock lead (L8), detailed routing and its router memory without
-swap, the VSS rise on the new layout (L9, explained by the bump columns), the
-electrical and rtl rows on a routed database, and the whole sign-off run. At
-global route the worst path lost 87 ps to clock skew (insertion of 386 to
-554 ps at SS after the tree) and ended on a long wire to a sliced tap-path
-register. The tree is now built with its buffers at most 40 um apart, which
-takes the insertion to 366 to 444 ps and setup after the tree to -25.7 ps
-(`closure_cts_spaced`, commit 56120f3). Its global route gives -65.5 ps with a
-total of -653 ps, against -55.0 ps and -2,381 ps from the earlier tree, and
-hold -2.3 ps (`closure_groute_spaced`); the table above gives the earlier
-tree's figures. In both the worst path ends on the long wire to a sliced
-register of the tap path, the next cause to work on.
+on the same database (L1), setup repair covers every endpoint and keeps its
+gains (L3), the hold buffers fell from 13,708 to 1,802 (L4), the density
+follows the outline (L5), every register of the lanes and the tap path is
+sliced and held in place through global route (L6), the tree meets the clock
+slew at TT on global-route parasitics (L7), and the hand-off views are built
+and checked, so far on the routed pass's database (L10). Fixed in the flow but
+not yet shown by a run: the ECO writes its database before extraction and
+routes in a session of its own (L2). Open: setup and hold timing, the SRAM
+clock lead (L8), the router's memory (47.7 GB at its peak at 12 threads, with
+no headroom on a 48 GB machine), the VSS rise on the new layout (L9,
+explained by the bump columns), the electrical and rtl rows on a routed
+database, and the whole sign-off run. The worst path at global route ends on
+a sliced write-queue register of the tap updater, whose select fans out to
+about 150 loads across the slice columns.
 
 ## Use
 
@@ -121,9 +119,10 @@ is not yet measured; the aim is about 20 minutes. Synthesis (4:41),
 the power grid (3:31) and global placement (9:01, half of it the slice
 script's register graph) are most of it. The closure pass ran global
 placement at 10 threads and later stages at 8. The timing ECO (`make eco`,
-then `make final TIMING_ECO=1`) repairs hold on the routed database's
-extracted parasitics and routes the touched nets again. It is off by default
-and has not yet given a database.
+then `make final TIMING_ECO=1`) repairs setup by resizing and hold by
+buffering on the routed database's extracted parasitics, and routes the
+touched nets again in a session of its own. It is off by default and has not
+yet given a database.
 
 ## Tools
 
