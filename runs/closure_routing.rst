@@ -170,3 +170,17 @@ Timing on the extracted SPEF, read back for each corner: setup -20.7 ps (TNS
 -35.4 ps) and hold -8.4 ps, against -10.1 ps and -4.2 ps at global route.
 ``report_parasitic_annotation`` found 200 drivers without parasitics; which
 nets they are was not read in this run.
+
+The final stage on this routed database (fill, DEF, GDS and SPEF; 5 min 55 s
+at 4 threads) reads the same figures: -20.7 ps setup, TNS -35.4 ps, hold
+-8.4 ps; 141,189 cells, 57.38% utilization, 0.7% SLVT.
+
+Timing ECO
+----------
+
+The timing ECO (``make eco``, 8 threads) read the routed SPEF for both corners
+(-20.7 ps, hold -8.4 ps, 24 endpoints failing setup). Setup repair, resizing
+only, changed 27 cells (24 to another flavour, 3 upsized) and swapped the
+pins of 3, and reported +10.2 ps on those parasitics. Hold repair then added
+87 HB buffers and reported +4.0 ps. After legalizing, the wires of 253 nets
+were removed, and the ECO's route session found 254 nets without wires.

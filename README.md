@@ -9,7 +9,7 @@ quality weight, keeps the minislot taps current by LMS, and tells the MAC when
 a user's pre-equalizer should be adjusted. It is hardened as one flat ASAP7
 block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 
-![Routed layout of the frozen RTL (routed pass, commit 1c3dc2d): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
+![Routed layout of the closure pass (flow of commit a8f6be7, picture written by flow/report.tcl at the final stage): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
 
 The block is **not signed off**. The RTL passes its testbench, coverage and
 mutant checks. The flow has run from a clean checkout to a detailed-routed
