@@ -184,3 +184,59 @@ only, changed 27 cells (24 to another flavour, 3 upsized) and swapped the
 pins of 3, and reported +10.2 ps on those parasitics. Hold repair then added
 87 HB buffers and reported +4.0 ps. After legalizing, the wires of 253 nets
 were removed, and the ECO's route session found 254 nets without wires.
+
+The ECO's route session stopped 30 min into its first iteration with
+``DRT-1231`` (pin ``decoder.polarity[3][2]/SE`` has no access point), a
+pin on a cell that the repair did not touch, after 176 to 326 violations in
+the first 70% of the design. The router read the whole design: its memory
+reached 43.6 GB, as in the full route, and the whole stage (repair session,
+route session) took 55 min 50 s with a maximum resident size of 44.9 GB. So
+the ECO's route costs about as much memory as the full route and a
+third of its time, however few nets it routes. A neighbourhood rule was
+measured and dropped before any route: removing the wires of every net on a
+cell within 1 um of a cell on an unrouted net would route 13,276 nets again,
+and would still not have included the failing pin's net.
+
+A second attempt of the ECO's route session, with the wires of the failing
+pin's net removed as well (``scripts/eco_route_loop.sh`` adds each pin that
+stops the router to a list that ``flow/eco_route.tcl`` reads), was started
+by hand on the same placed ECO database at 12 threads. Its result is not in
+this record.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run --only timing,placement,grid,antenna`` on the final database of
+the detailed route, without the ECO (3 jobs, beside the ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement
+     - pass, 4 of 4
+   * - grid
+     - pass, 7 of 7
+   * - antenna
+     - not applicable (the kit has no antenna rules)
+   * - parasitics, corners
+     - pass, 3 of 3 and 11 of 11
+   * - slack
+     - open: setup -20.7 ps at SS in func (3 of 42,503 endpoints, -35.4 ps
+       in all, worst ``tap_arbiter.stage4_address[9]`` to
+       ``decoder.record_value_q[22]``); hold -3.7 ps at FF in both modes (14
+       endpoints, -21.3 ps in all, worst ``tap_arbiter.stage1_data[117]`` to
+       ``stage2_data[117]``)
+   * - electrical
+     - open: slew over 0.32 ns on 245 pins at SS (worst 0.387 ns), 238 at TT
+       and 266 at FF, in both modes; no port without a buffer and no tie-cell
+       fault
+
+The flow's figures on the same database (-20.7 ps setup, TNS -35.4 ps) equal
+sign-off's; its hold (-8.4 ps) is 4.7 ps more pessimistic than sign-off's
+(-3.7 ps). Against the routed pass (-60.4 ps on 290 endpoints, -5.6 ns; 1,005
+pins over the slew limit, worst 8.36 ns) setup fell by two thirds and the
+failing endpoints from 290 to 3. The slew misses come after routing: the
+electrical repair at global route met the limit on global-route parasitics,
+with no margin.

@@ -17,9 +17,10 @@ database with no routing violation and a GDS (routed pass, commit 1c3dc2d),
 and the whole sign-off run was made on it. The closure pass that followed
 (`runs/closure_pass.rst`, `runs/closure_routing.rst`) fixed the flow's faults
 found in that layout. With setup repair no longer undone by the slice
-footprint rule (commit a8f6be7) it reaches global route at -10.1 ps setup and
--4.2 ps hold, and has been taken through detailed routing; it has not yet been
-through the timing ECO or a sign-off run.
+footprint rule (commit a8f6be7) it was routed with no violation, and sign-off's
+timing checks on that database give -20.7 ps setup on 3 endpoints and -3.7 ps
+hold on 14, with 245 pins over the slew limit. The timing ECO stopped in its
+route, and the whole sign-off run has not been made on this layout.
 Every sign-off check that does not pass is listed in `signoff/pending` with
 its figure.
 
@@ -46,9 +47,9 @@ hold.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) | not met. Routed pass: sign-off -60.4 ps (290 endpoints, TNS -5.6 ns). Closure pass: +12.3 ps after placement, +7.7 ps after the tree, -10.1 ps (TNS -34 ps) at global route (estimates) | `routed_signoff`, 1c3dc2d; `closure_place_nowiden`, `closure_cts_nowiden`, `closure_groute_nowiden`, a8f6be7 |
-| hold | met at SS and FF | not met. Routed pass: sign-off -0.1 ps on one scan path. Closure pass: +3.1 ps after the tree, -4.2 ps at global route at an SRAM input of `taps[2]` (estimates) | as above |
-| flow's routed timing against sign-off | within a few ps | -60.4 ps setup and -0.6 ps hold from the flow's report on the routed pass's database, against sign-off's -60.4 and -0.1 | `routed_correlation` |
+| clock | 1.0625 GHz (941 ps) | not met. Closure pass, routed without the ECO: sign-off -20.7 ps (3 of 42,503 endpoints, TNS -35.4 ps); the flow gives the same. Routed pass: -60.4 ps (290 endpoints, TNS -5.6 ns) | `routed_signoff`, 1c3dc2d; `closure_place_nowiden`, `closure_cts_nowiden`, `closure_groute_nowiden`, a8f6be7 |
+| hold | met at SS and FF | not met. Closure pass, routed without the ECO: sign-off -3.7 ps at FF (14 endpoints, -21.3 ps in all); the flow gives -8.4 ps. Routed pass: -0.1 ps on one scan path | as above |
+| flow's routed timing against sign-off | within a few ps | closure pass: -20.7 ps setup (TNS -35.4 ps) and -8.4 ps hold from the flow, against sign-off's -20.7 ps (-35.4 ps) and -3.7 ps; routed pass: -60.4 and -0.6 against -60.4 and -0.1 | `closure_droute_nowiden`, `closure_signoff_timing`; `routed_correlation` |
 | throughput | at most 1,390 cycles a symbol | 1,245 | sign-off bench, `+case=workload` |
 | fine phase loop | at most 12 cycles | 10 (lane assertion) | sign-off bench |
 | testbench | every run passes | 15 of 15 on the RTL of commit 4b59c0a; 12 of 12 on the synthesized and final netlists of the routed pass | sign-off bench, gatesim |
@@ -63,7 +64,7 @@ hold.
 | clock slew | at most 60 ps at TT | routed pass: 67.0 ps on one pin (sign-off). Closure pass: 37.4 ps at global route (estimate) | clock report, `closure_groute_nowiden` |
 | SRAM clock lead | about 50 ps ahead of the pin registers (design review R10) | not met. Closure pass at global route: -0.4 to +32.9 ps at SS, -12.5 to +15.5 ps at FF, worst SRAM input hold -4.2 ps, no hold buffer on SRAM inputs (estimates) | clock report, `closure_groute_nowiden` |
 | hold buffers | few | 1,802 at global route (174 scan, 0 SRAM, 1,628 functional), against 13,708 in the routed pass | clock report, `closure_groute_nowiden` |
-| detailed routing, DRC, LVS | clean | routed pass: 0 violations, sign-off's routing, drc and lvs pass. Closure pass: not routed yet | `routed_droute`, `routed_signoff` |
+| detailed routing, DRC, LVS | clean | closure pass: 0 violations from the router (2 h 14 min at 12 threads, peak 47.7 GB); sign-off's routing, drc and lvs not yet run on it. Routed pass: all pass | `closure_droute_nowiden`; `routed_droute`, `routed_signoff` |
 | IR drop | at most 3% per rail | routed pass: 1.39% on VDD, 2.55% on VSS (estimate: typical-only SRAM views) | sign-off ir, 1c3dc2d |
 | power | no limit | routed pass: 113.4 mW at TT (estimate) | sign-off power, 1c3dc2d |
 
@@ -79,7 +80,7 @@ not yet shown by a run: the ECO writes its database before extraction and
 routes in a session of its own (L2). Open: setup and hold timing, the SRAM
 clock lead (L8), the router's memory (47.7 GB at its peak at 12 threads, with
 no headroom on a 48 GB machine), the VSS rise on the new layout (L9,
-explained by the bump columns), the electrical and rtl rows on a routed
+explained by the bump columns), the slew misses after routing (electrical), the rtl row on a routed
 database, and the whole sign-off run. The worst path at global route ends on
 a sliced write-queue register of the tap updater, whose select fans out to
 about 150 loads across the slice columns.
