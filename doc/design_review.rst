@@ -435,7 +435,8 @@ row names the run record that shows the figures before and after the fix.
        40 um apart, and the clock report times every register clock pin at TT in a
        session of its own and fails over 60 ps. On the routed database of the
        earlier pass it gives 67.0 ps at ``lane_even.tap_1[21]``, as sign-off
-       did.
+       did. On the closure pass's routed layout sign-off reads 31.0 ps at
+       worst, and its clocks check passes.
      - ``scripts/clock_slew_tt.tcl``; run record "Closure pass"
    * - L8
      - Design review R10's SRAM clock lead was settled on unannotated timing.

@@ -207,7 +207,7 @@ Sign-off on the routed database
 -------------------------------
 
 ``signoff run --only timing,placement,grid,antenna`` on the final database of
-the detailed route, without the ECO (3 jobs, beside the ECO):
+the detailed route, without the ECO (3 jobs, beside the ECO; 1 h 23 min):
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +222,14 @@ the detailed route, without the ECO (3 jobs, beside the ECO):
      - not applicable (the kit has no antenna rules)
    * - parasitics, corners
      - pass, 3 of 3 and 11 of 11
+   * - clocks
+     - every item passes: 20,632 clock pins on a built tree, clock pin slew
+       31.0 ps at TT at worst (at most 60; 67.0 ps in the routed pass), port
+       skew 43.7 ps at SS (at most 47.1), mean arrival at the port registers
+       343 ps at SS, 260 ps at TT and 215 ps at FF. The check failed only on
+       the pending row that still named the old miss, which is removed
+   * - sdc, constrained, exceptions
+     - pass, 20 of 20, 19 of 19 and 3 of 3
    * - slack
      - open: setup -20.7 ps at SS in func (3 of 42,503 endpoints, -35.4 ps
        in all, worst ``tap_arbiter.stage4_address[9]`` to

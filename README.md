@@ -61,7 +61,7 @@ hold.
 | outline | about 3:2, at most 61,246 um2 | die 301.644 by 203.040 um (61,246 um2, 1.486) | layout check |
 | SLVT share | at most 28% of cells | 0.68% at global route | layout check, `closure_groute_nowiden` |
 | sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place at global route (2,532 SRAM pin, 2,256 lane, 1,132 tap path); table in `doc/slice_plan.csv` | layout check, `closure_groute_nowiden` |
-| clock slew | at most 60 ps at TT | routed pass: 67.0 ps on one pin (sign-off). Closure pass: 37.4 ps at global route (estimate) | clock report, `closure_groute_nowiden` |
+| clock slew | at most 60 ps at TT | met: closure pass, routed, sign-off 31.0 ps at worst over 20,622 register clock pins; port skew 43.7 ps at SS (at most 47.1). Routed pass: 67.0 ps on one pin | `closure_signoff_timing` |
 | SRAM clock lead | about 50 ps ahead of the pin registers (design review R10) | not met. Closure pass at global route: -0.4 to +32.9 ps at SS, -12.5 to +15.5 ps at FF, worst SRAM input hold -4.2 ps, no hold buffer on SRAM inputs (estimates) | clock report, `closure_groute_nowiden` |
 | hold buffers | few | 1,802 at global route (174 scan, 0 SRAM, 1,628 functional), against 13,708 in the routed pass | clock report, `closure_groute_nowiden` |
 | detailed routing, DRC, LVS | clean | closure pass: 0 violations from the router (2 h 14 min at 12 threads, peak 47.7 GB); sign-off's routing, drc and lvs not yet run on it. Routed pass: all pass | `closure_droute_nowiden`; `routed_droute`, `routed_signoff` |
@@ -74,7 +74,7 @@ on the same database (L1), setup repair covers every endpoint and keeps its
 gains (L3), the hold buffers fell from 13,708 to 1,802 (L4), the density
 follows the outline (L5), every register of the lanes and the tap path is
 sliced and held in place through global route (L6), the tree meets the clock
-slew at TT on global-route parasitics (L7), and the hand-off views are built
+slew at TT at sign-off on the routed layout (L7, 31.0 ps), and the hand-off views are built
 and checked, so far on the routed pass's database (L10). Fixed in the flow but
 not yet shown by a run: the ECO writes its database before extraction and
 routes in a session of its own (L2). Open: setup and hold timing, the SRAM
