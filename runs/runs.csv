@@ -53,5 +53,5 @@ closure_place_nowiden,closure RTL 136116 cells,placement with setup repair barre
 closure_cts_nowiden,closure RTL 136116 cells,tree with setup repair barred from wider scan flops,7.7,0.0,3.1,,,140892,57.33%,1627 HB hold buffers; clock pin slew 35.0 ps at SS; 19 min at 3 threads
 closure_groute_nowiden,closure RTL 136116 cells,global route with setup repair barred from wider scan flops,-10.1,-34.1,-4.2,0,,141189,57.38%,first route -191.0 (-60.4 after electrical repair); setup repair +10.0; 56 hold buffers; 1154961 um of wire; 20.87%; worst ends at tap_updater.write_queue.entries[0][81]; layout check all pass (5920 sliced registers within one site); 45 min at 12 threads
 closure_droute_nowiden,closure RTL 136116 cells,detailed route of closure_groute_nowiden with extracted SPEF read back,-20.7,-35.4,-8.4,,0,,,40182/5281/3415/109/1/0 violations over iterations 0 to 4; 922525 um of wire; 1510990 vias; 2 h 14 min of routing at 12 threads; router peak 47.7 GB (stage maximum resident 48.8 GB); 200 drivers without parasitics
-closure_signoff_timing,closure RTL 136116 cells,sign-off --only timing placement grid antenna on the final database of closure_droute_nowiden,-20.7,-35.4,-3.7,,,,,3 of 42503 endpoints miss setup and 14 miss hold; 245 pins over 0.32 ns slew at SS (worst 0.387 ns); placement grid parasitics corners pass; 54 min at 3 jobs
+closure_signoff_timing,closure RTL 136116 cells,sign-off --only timing placement grid antenna on the final database of closure_droute_nowiden,-20.7,-35.4,-3.7,,,,,3 of 42503 endpoints miss setup and 14 miss hold; 245 pins over 0.32 ns slew at SS (worst 0.387 ns); placement grid parasitics corners clocks sdc constrained exceptions pass (clock slew 31.0 ps at TT; port skew 43.7 ps); 1 h 23 min at 3 jobs
 closure_eco_stopped,closure RTL 136116 cells,timing ECO on closure_droute_nowiden (stopped in its route),,,,,,,,setup repair resized 27 cells (+10.2 ps on the SPEF); 87 HB hold buffers (+4.0 ps); 253 nets rerouted; route stopped 30 min in with DRT-1231 on decoder.polarity[3][2]/SE (an untouched cell); stage 55 min 50 s at 8 threads; maximum resident 44.9 GB
