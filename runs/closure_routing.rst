@@ -200,8 +200,11 @@ and would still not have included the failing pin's net.
 A second attempt of the ECO's route session, with the wires of the failing
 pin's net removed as well (``scripts/eco_route_loop.sh`` adds each pin that
 stops the router to a list that ``flow/eco_route.tcl`` reads), was started
-by hand on the same placed ECO database at 12 threads. Its result is not in
-this record.
+by hand on the same placed ECO database at 12 threads. It passed the pin that
+had stopped the first attempt and finished its first iteration with 528
+violations in 31 min (router peak 46.5 GB); it was still in its second
+iteration (266 violations at 60%) when this record was written, so the ECO
+has not yet given a routed database or figures.
 
 Sign-off on the routed database
 -------------------------------
