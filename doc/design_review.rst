@@ -377,9 +377,9 @@ row names the run record that shows the figures before and after the fix.
        counts the nets that it routes again. Run on the closure pass's routed
        database: 27 cells resized, 87 hold buffers, 253 nets to route again;
        the route read the whole design (43.6 GB, as the full route) and
-       stopped 30 min in with DRT-1231 on an untouched cell's pin. Open: the
-       route repeats with each such pin's net removed, not yet shown to
-       finish.
+       stopped 30 min in with DRT-1231 on an untouched cell's pin. A second
+       attempt with that pin's net removed stopped 80 min in on another
+       untouched pin. Open.
      - ``flow/eco.tcl``, ``flow/eco_route.tcl``; run record "Closure pass:
        repair that keeps its gains, and detailed routing"
    * - L3

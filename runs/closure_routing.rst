@@ -202,9 +202,13 @@ pin's net removed as well (``scripts/eco_route_loop.sh`` adds each pin that
 stops the router to a list that ``flow/eco_route.tcl`` reads), was started
 by hand on the same placed ECO database at 12 threads. It passed the pin that
 had stopped the first attempt and finished its first iteration with 528
-violations in 31 min (router peak 46.5 GB); it was still in its second
-iteration (266 violations at 60%) when this record was written, so the ECO
-has not yet given a routed database or figures.
+violations in 31 min (router peak 46.5 GB), and 65 after its second
+iteration, then stopped in its third with ``DRT-1231`` on another pin of an
+untouched cell (``correlator.first_metric.rows_held[52]/SI``), 80 min after
+it started. Removing one net for each such pin thus costs a whole attempt
+each time, and the ECO has not given a routed database or figures. A cause
+in the pin access of cells beside the ECO's changes, or an ECO that keeps to
+resizing (which needs no new route), is the next thing to try.
 
 Sign-off on the routed database
 -------------------------------

@@ -55,3 +55,4 @@ closure_groute_nowiden,closure RTL 136116 cells,global route with setup repair b
 closure_droute_nowiden,closure RTL 136116 cells,detailed route of closure_groute_nowiden with extracted SPEF read back,-20.7,-35.4,-8.4,,0,,,40182/5281/3415/109/1/0 violations over iterations 0 to 4; 922525 um of wire; 1510990 vias; 2 h 14 min of routing at 12 threads; router peak 47.7 GB (stage maximum resident 48.8 GB); 200 drivers without parasitics
 closure_signoff_timing,closure RTL 136116 cells,sign-off --only timing placement grid antenna on the final database of closure_droute_nowiden,-20.7,-35.4,-3.7,,,,,3 of 42503 endpoints miss setup and 14 miss hold; 245 pins over 0.32 ns slew at SS (worst 0.387 ns); placement grid parasitics corners clocks sdc constrained exceptions pass (clock slew 31.0 ps at TT; port skew 43.7 ps); 1 h 23 min at 3 jobs
 closure_eco_stopped,closure RTL 136116 cells,timing ECO on closure_droute_nowiden (stopped in its route),,,,,,,,setup repair resized 27 cells (+10.2 ps on the SPEF); 87 HB hold buffers (+4.0 ps); 253 nets rerouted; route stopped 30 min in with DRT-1231 on decoder.polarity[3][2]/SE (an untouched cell); stage 55 min 50 s at 8 threads; maximum resident 44.9 GB
+closure_eco_route_retry,closure RTL 136116 cells,second attempt of the ECO route with the first failing pin's net removed (by hand),,,,,,,,528 violations after iteration 0 (31 min) and 65 after iteration 1; stopped in iteration 2 with DRT-1231 on correlator.first_metric.rows_held[52]/SI (untouched cell) after 80 min; router peak 46.5 GB at 12 threads
