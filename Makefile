@@ -11,7 +11,7 @@ TIME := /usr/bin/time -v -o
 # pictures without a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn gplace place cts groute droute eco final signoff check-floorplan count-vt \
+.PHONY: synth floorplan pdn gplace place cts groute droute eco final signoff project-checks check-floorplan count-vt \
   bumps bump-sources clock-report check-layout scan-sim four-state clean-flow ci \
   gplace-checks-fail ci-function ci-flow ci-early ci-floorplan ci-layout ci-gplace-checks ci-scan
 
@@ -42,7 +42,7 @@ GROUTE_INPUTS := flow/groute.tcl flow/slice_masters.tcl flow/upt_setup.tcl $(SDC
 GROUTE_SETTINGS := $(CTS_SETTINGS) GROUTE_ADJUSTMENT GROUTE_REPAIR GROUTE_SLEW_MARGIN_PCT GROUTE_REPAIR_ROUNDS
 DROUTE_INPUTS := flow/droute.tcl flow/routed_timing.tcl flow/upt_setup.tcl $(SDC_FUNC)
 DROUTE_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-  DROUTE_END_ITERATION DROUTE_THREADS
+  DROUTE_END_ITERATION DROUTE_THREADS DROUTE_MALLOC
 ECO_INPUTS := flow/eco.tcl flow/routed_timing.tcl flow/upt_setup.tcl $(SDC_FUNC)
 ECO_SETTINGS := $(SETUP_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_PASSES LIB_MAX_SLEW_PS ECO_SLEW_MARGIN_PCT
 FINAL_INPUTS := flow/finish.tcl flow/upt_setup.tcl
@@ -115,7 +115,9 @@ groute: cts
 
 droute: groute
 	$(call run_stage,droute,groute,$(DROUTE_INPUTS),$(DROUTE_SETTINGS),$(BUILD_DIR)/droute/upt_routed.spef,\
-	  sh -c 'THREADS=$(DROUTE_THREADS) $(OPENROAD_DROUTE) flow/droute.tcl && STAGE=droute $(OPENROAD) flow/routed_timing.tcl')
+	  sh -c 'test -r $(DROUTE_MALLOC) || { echo "droute: $(DROUTE_MALLOC) is missing (libjemalloc2)"; exit 1; }; \
+	    THREADS=$(DROUTE_THREADS) LD_PRELOAD=$(DROUTE_MALLOC) /usr/bin/time -v -o $(BUILD_DIR)/droute/router_time.txt \
+	    $(OPENROAD_DROUTE) flow/droute.tcl && STAGE=droute $(OPENROAD) flow/routed_timing.tcl')
 
 eco: droute
 	$(call run_stage,eco,droute,$(ECO_INPUTS),$(ECO_SETTINGS),$(BUILD_DIR)/eco/upt_eco.odb,\
@@ -148,18 +150,41 @@ SIGNOFF_OUT := build/signoff/upt
 # against which every later run's record check compares its own.
 SIGNOFF_FLAGS ?=
 
-# Every check runs, and the target fails if any of them failed. The hand-off
-# views are built from the signed-off database and checked last.
+# Every check runs, and the target fails if any of them failed. The project's
+# own checks read only the final database, so they run beside the sign-off
+# command, at CHECK_THREADS, with their output in build/signoff/project_checks.log;
+# the sign-off command runs SIGNOFF_JOBS jobs. The hand-off views are built
+# from the signed-off database and checked last.
+CHECK_THREADS ?= 4
+SIGNOFF_JOBS ?= $(THREADS)
+PROJECT_CHECKS_LOG := build/signoff/project_checks.log
+
 signoff: final bumps
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/upt.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	$(MAKE) check-layout STAGE=place LAYOUT_DB=$(BUILD_DIR)/place/upt_placed.odb || status=1; \
-	$(MAKE) check-layout STAGE=cts LAYOUT_DB=$(BUILD_DIR)/cts/upt_cts.odb || status=1; \
-	$(MAKE) check-layout STAGE=final LAYOUT_DB=$(BUILD_DIR)/final/upt.odb || status=1; \
-	$(MAKE) clock-report LAYOUT_DB=$(BUILD_DIR)/final/upt.odb || status=1; \
-	$(MAKE) scan-sim LAYOUT_DB=$(BUILD_DIR)/final/upt.odb || status=1; \
-	$(MAKE) four-state || status=1; \
-	$(MAKE) handoff check-views || status=1; \
+	signoff run signoff/upt.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) & sign_pid=$$!; \
+	$(MAKE) project-checks THREADS=$(CHECK_THREADS) > $(PROJECT_CHECKS_LOG) 2>&1 || status=1; \
+	wait $$sign_pid || status=1; \
+	echo "project checks: $$( [ $$status -eq 0 ] && echo see || echo FAILED, see) $(PROJECT_CHECKS_LOG)"; \
+	grep -E '^(check-layout|clock-report|scan-sim|four-state|handoff|check-views): ' $(PROJECT_CHECKS_LOG) || true; \
+	exit $$status
+
+# the project's own checks on the final database, each one run whatever the
+# others gave, with a line of its result each
+project-checks:
+	@status=0; \
+	for stage in place cts final; do \
+	  db=$$(case $$stage in place) echo $(BUILD_DIR)/place/upt_placed.odb;; cts) echo $(BUILD_DIR)/cts/upt_cts.odb;; \
+	    final) echo $(BUILD_DIR)/final/upt.odb;; esac); \
+	  if $(MAKE) check-layout STAGE=$$stage LAYOUT_DB=$$db; then r=pass; else r=FAIL; status=1; fi; \
+	  echo "check-layout: $$stage $$r"; \
+	done; \
+	for t in clock-report scan-sim four-state; do \
+	  if $(MAKE) $$t LAYOUT_DB=$(BUILD_DIR)/final/upt.odb; then r=pass; else r=FAIL; status=1; fi; \
+	  echo "$$t: $$r"; \
+	done; \
+	if $(MAKE) handoff; then echo "handoff: pass"; else echo "handoff: FAIL"; status=1; fi; \
+	if $(MAKE) check-views; then echo "check-views: pass"; else echo "check-views: FAIL"; status=1; fi; \
 	exit $$status
 
 # project checks

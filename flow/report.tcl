@@ -7,12 +7,12 @@ set databases {gplace upt_gplaced place upt_placed cts upt_cts groute upt_groute
 set design_input $out/[dict get $databases $stage].odb
 source flow/upt_setup.tcl
 set ::clock_tree_built [expr {$stage in {cts groute final}}]
-read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# parasitics of the stage
-# The final database's parasitics come from the platform's extraction rules, as
-# the finishing stage wrote them.
+# parasitics of the stage, ahead of the constraints, so that the port budgets'
+# reference pin, the register nearest the mean clock arrival, is chosen on the
+# stage's wires (design review, finding L13). The final database's parasitics
+# come from the platform's extraction rules, as the finishing stage wrote them.
 switch $stage {
     groute {
         estimate_parasitics -global_routing
@@ -24,6 +24,7 @@ switch $stage {
         estimate_parasitics -placement
     }
 }
+read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

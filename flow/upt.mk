@@ -133,6 +133,14 @@ export DROUTE_END_ITERATION := 64
 # The router's memory grows with its threads: 47.7 GB at 12 threads, at the
 # limit of a 48 GB machine. It runs at this count whatever THREADS is.
 export DROUTE_THREADS := 8
+# The router runs its workers in batches and keeps every worker of a batch until
+# the batch ends. With the C library's allocator the memory freed after each
+# batch stays with the process, so its size climbed batch by batch to a peak of
+# 47.6 GB; with jemalloc it is returned, and the process holds about one batch
+# at a time (26.6 GB after a fifth of iteration 0, 7.1 GB after the next batch
+# ended). The router's session alone loads it (Debian's libjemalloc2); the stage
+# stops if the library is missing.
+export DROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 # timing ECO on the routed database, ahead of finishing
 # The routed timing agrees with sign-off's to a few tenths of a picosecond on

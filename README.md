@@ -133,7 +133,9 @@ The sign-off command `signoff` is a tool that the project needs: it is the
 project's sign-off, and only its SIGNOFF PASS counts. The flow needs Yosys (with `read_slang`), OpenROAD,
 Verilator, Icarus Verilog, KLayout, Python 3 and the OpenROAD-flow-scripts
 ASAP7 platform in `$FLOW_HOME` (its layout technology and GDS merge script are
-used in place), all read in place.
+used in place), all read in place. The detailed router's session loads
+jemalloc (Debian's `libjemalloc2`), which returns the memory of each batch of
+route workers; the route stage stops if it is missing.
 
 ## Documents
 
