@@ -68,3 +68,6 @@ next_eco_1,frozen RTL with register-keeping synthesis (136116 cells),timing ECO 
 next_signoff_1,frozen RTL with register-keeping synthesis (136116 cells),whole sign-off run (make signoff with --record) on the final database of next_eco_1,-0.35,-0.63,2.0,,0,142022,20394,SIGNOFF FAIL: 27 passed; failed slack (setup -0.35 ps at SS on 3 endpoints from mac_ready); open electrical (2 pins at 326.9 ps at SS on one net); clock slew 30.35 ps at TT; port skew 34.8 ps; IR VDD 1.26% VSS 2.41%; power 112.9 mW; 1 h 17 min at 12 jobs
 next_eco_2,frozen RTL with register-keeping synthesis (136116 cells),timing ECO with the SPEF read before the constraints and a slew pass on next_droute (flow of 7d62723),3.7,0.0,2.0,,,142022,57.52%,2 slew swaps (326.9 to 285.9 ps); 14 setup swaps on 6 endpoints; 29 hold swaps; no cell moved or added; 7 min 38 s at 8 threads; 3.9 GB
 next_signoff_2,frozen RTL with register-keeping synthesis (136116 cells),whole sign-off run (signoff run --record) on the final database of next_eco_2,3.1,0.0,2.0,,0,142022,20394,SIGNOFF PASS: 29 passed; setup +3.1 ps SS +85.0 TT +127.8 FF; hold +2.0 ps FF; worst slew 285.9 ps at SS; clock slew 30.35 ps at TT; port skew 34.8 ps; IR VDD 1.26% VSS 2.41%; power 112.9 mW; project checks beside it all passed; 1 h 1 min at 11 jobs
+router_probe_arena2,frozen RTL with register-keeping synthesis (136116 cells),detailed router alone to the end of iteration 0 on next_groute with MALLOC_ARENA_MAX=2,,,,,,,,stopped: pin access not done after 31 min at 8 threads (7 min 31 s with the default allocator)
+router_probe_jemalloc,frozen RTL with register-keeping synthesis (136116 cells),detailed router alone to the end of iteration 0 on next_groute with jemalloc,,,,,,,,iteration 0: 12.7 GB at 10%; 26.6 GB at 20%; 7.1 GB at 30% after the first batch ended; 23.5 GB at 40% (8378 violations as in next_droute); stopped by the kernel at 33.6 GB when a whole sign-off run started beside it; 7 threads
+ci_19f3e9f,frozen RTL,.ci/run on a fresh clone with an empty HOME (commit 19f3e9f),,,,,,,,passed in 11 min 29 s at 6 threads; maximum resident size 2.7 GB
