@@ -14,34 +14,25 @@ The block is one flat ASAP7 hard macro with one clock ``clk`` at 1.0625 GHz
 is 301.644 by 203.040 um and never grows. Clock, reset and scan pins are on
 the south edge.
 
-The block is not yet signed off. The sign-off run on the closure pass's final
-database, flow of commit 40bba08 (detailed route, timing ECO by
-threshold-voltage swaps, then finishing), ended in SIGNOFF FAIL with 26 checks
-passing (run record "Closure pass: threshold-voltage ECO and the whole sign-off
-run"). Two checks stay open on the design itself:
+The block is signed off. The sign-off command gave SIGNOFF PASS, with 29
+checks passed, on the final database of the next pass (run
+``next_signoff_2``, flow of commit 7d62723, run record "Next pass: the slew
+fixes from a clean build folder", section "Second whole sign-off run").
+Setup is met with 3.1 ps to spare at SS and hold with 2.0 ps at FF, in both
+modes, and the worst slew is 285.9 ps against the 320 ps limit. The
+project's own checks passed on the same database: the layout checks after
+placement, after the clock tree and on the final layout, the clock report,
+the scan shift simulation, the four-state simulation, and the hand-off views
+with their check.
 
-- slack, where setup is met with 3.0 ps to spare at SS and hold misses by
-  0.3 ps at FF on one path, from ``scan_in[3]`` to the first flop of chain 3
-- electrical, with 245 pins over the 320 ps slew limit at SS (238 at TT, 266
-  at FF), all inside the block and none at a port
-
-The ECO was then run again with paths from input ports included, which swaps
-14 more cells (the ``scan_in[3]`` port buffer among them). Sign-off's timing,
-drc and lvs checks on that database pass every slack item, with setup +3.0 ps
-at SS and hold +1.2 ps at FF in both modes, so electrical is the one open
-item. The port figures below are from the whole run, before those 14 swaps.
-
-Two more failed on the project's bookkeeping and not on the layout. The rtl
-check found the netlist equal to the RTL and failed only because a pending
-entry for the routed pass's miss was still listed. The record check compared
-cell area, setup slack and wire length with the figures stored for the routed
-pass of commit 1c3dc2d.
-
-The project's own checks in the same run all passed. These are the layout
-checks after placement, after the clock tree and on the final layout, the
-clock report, the scan shift simulation, the four-state simulation, and the
-hand-off views with their check. Every figure below comes from this run unless
-another is named.
+Every figure below is for that database and comes from ``next_signoff_2``
+unless another run is named. The detailed reports of that run are no longer
+kept, so the clock insertion, the slacks at the SRAM and scan pins and the IR
+drop were measured again on the same database by the sign-off command with
+only its timing, clocks and ir checks (``signoff run --only
+clocks,ir,timing``). We call it the partial run below. It passed every check
+that it ran, and its worst slacks, port skew, clock slew, mean clock arrival
+and IR drop equal those of ``next_signoff_2``.
 
 Ports
 -----
@@ -84,9 +75,10 @@ the interface specification (Input beats, Output beats, Records).
        from x = 29.96 to 136.48 um
 
 Coordinates are pin centres from the lower-left corner of the outline, as the
-hand-off LEF of this run gives them. The floorplan fixes the south pins and
-the ranges after "inside". The placer chooses the west, east and north pins
-within their ranges, so their spans can move when the block is placed again.
+hand-off LEF built from this database gives them. The floorplan fixes the
+south pins and the ranges after "inside". The placer chooses the west, east
+and north pins within their ranges, so their spans can move when the block is
+placed again.
 Bits 33 to 43, 62 and 63 of ``mac_data`` are constant zero (interface
 specification, Records), so they have no timing arc.
 
@@ -117,75 +109,83 @@ reset's 470 ps in func, where nothing samples them. ``clk`` has no delay, and
 driven by a ``BUFx2_ASAP7_75t_R`` and every output as loaded with 4 fF. The
 Liberty views give the delays for other slews and loads.
 
-These are the margins in func on the closure pass's final database. The
-block's own part is the period less 30 ps of setup uncertainty, the budget and
-the slack. For an output it is the clock-to-output counted from the mean clock
-arrival.
+These are the margins in func. The block's own part is the period less 30 ps
+of setup uncertainty, the budget and the slack. For an output it is the
+clock-to-output counted from the mean clock arrival.
 
 =================  ======================  ===========================  =====================
 ports              setup slack at SS (ps)  block's own part at SS (ps)  hold slack at FF (ps)
 =================  ======================  ===========================  =====================
-``fft_data`` in    216.1                   314.9                        5.2
-``fft_valid`` in   154.0                   377.0                        11.2
-``fft_ready`` out  312.8                   218.2                        86.9
-``dmp_ready`` in   37.4                    493.6                        71.6
-``dmp_valid`` out  133.1                   397.9                        188.4
-``dmp_data`` out   145.0                   386.0                        139.2
-``mac_ready`` in   15.4                    375.6                        44.2
-``mac_valid`` out  180.2                   210.8                        93.3
-``mac_data`` out   68.5                    322.5                        83.0
-``rst_n`` in       228.6                   212.4                        22.5
+``fft_data`` in    217.8                   313.2                        9.3
+``fft_valid`` in   80.9                    450.1                        14.5
+``fft_ready`` out  312.0                   219.0                        87.1
+``dmp_ready`` in   25.0                    506.0                        51.2
+``dmp_valid`` out  151.7                   379.3                        176.2
+``dmp_data`` out   142.0                   389.0                        129.8
+``mac_ready`` in   3.1                     387.9                        50.5
+``mac_valid`` out  185.8                   205.2                        90.6
+``mac_data`` out   59.2                    331.8                        81.1
+``rst_n`` in       227.5                   213.5                        22.5
 =================  ======================  ===========================  =====================
 
 Sign-off's timing reports give the slack of each output but not of each
-input, so we timed every port with OpenROAD once for each corner, on
-sign-off's copy of the database with that corner's Liberty, sign-off's SPEF
-for the corner and the functional SDC. The worst setup and hold slacks of
-these runs, and the slack of every output, equal sign-off's to 0.001 ps.
+input, so we timed every port with OpenROAD once for each corner on the final
+database of ``next_signoff_2``, with that corner's Liberty, the final SPEF
+(the same parasitics as sign-off's own extraction) and the functional SDC.
+The SPEF is read before the SDC, as sign-off reads it, so the budgets count
+from the same register (``minislot_map.write_data_q[44]`` at SS). The worst
+setup and hold slacks of these sessions, and the slack of every output, equal
+those of the partial run to 0.001 ps. The port timing that the views' check
+compares with the Liberty views cannot give these margins, because it is
+counted from the clock edge at ``clk`` with no derate, uncertainty or budget.
 
-Note that ``mac_ready`` has 15.4 ps left at SS and ``dmp_ready`` 37.4 ps, so
-the MAC and the demapper must meet their budgets in full. The FFT source must
-also be able to hold its output for about one symbol, because a frame's last
-symbol or a configuration packet can keep ``fft_ready`` low that long
-(interface specification, Throughput).
+Note that ``mac_ready`` has only 3.1 ps left at SS, on the block's worst setup
+path, and ``dmp_ready`` 25.0 ps, so the MAC and the demapper must meet their
+budgets in full. The FFT source must also be able to hold its output for
+about one symbol, because a frame's last symbol or a configuration packet can
+keep ``fft_ready`` low that long (interface specification, Throughput).
 
 Clock
 -----
 
 ``clk`` is the only clock, and there are no generated clocks. The clock
 gates of the lanes and the tap updater (the kit's ICG) sit inside the tree
-and define no clock of their own. The tree starts at the ``clk`` pin on the south edge, near the
-neck between the two SRAM groups, and each SRAM clock pin is tapped two tree
-levels above the leaf buffer of its pin registers, through a buffer halfway to
-the pin, so that the SRAMs are clocked ahead of them.
+and define no clock of their own. The tree starts at the ``clk`` pin on the
+south edge, near the neck between the two SRAM groups, and each SRAM clock
+pin is tapped two tree levels above the leaf buffer of its pin registers,
+through a buffer halfway to the pin, so that the SRAMs are clocked ahead of
+them.
 
-Sign-off gave these insertion delays from the ``clk`` pin to the register
-clock pins:
+Sign-off's timing in the partial run gave these insertion delays from the
+``clk`` pin to the register clock pins, each taken midway between its early
+and late arrival:
 
 ==================  =========  ========================  =================================
 corner              mean (ps)  20,622 registers (ps)     346 port registers, from the mean
 ==================  =========  ========================  =================================
-SS, 0.63 V, 100 C   343.0      296.6 to 391.8            within 43.7 ps
-TT, 0.7 V, 25 C     260.4      219.5 to 305.7            within 39.9 ps
-FF, 0.77 V, 0 C     214.5      177.9 to 257.8            within 38.0 ps
+SS, 0.63 V, 100 C   344.5      304.5 to 382.3            within 34.8 ps
+TT, 0.7 V, 25 C     261.4      224.1 to 296.8            within 33.3 ps
+FF, 0.77 V, 0 C     215.2      179.8 to 250.2            within 32.5 ps
 ==================  =========  ========================  =================================
 
-The skew over all registers is 95.2 ps at SS, and sign-off holds the port
+The skew over all registers is 77.8 ps at SS, and sign-off holds the port
 registers within 5% of the period (47.05 ps) of the mean. The 330 registers of
-the functional ports lie within 13.6 ps of the mean at SS. The largest offsets
-are on the registers of the scan ports, which shift at 100 MHz, and the latest
-is ``taps[3].sram.chip_enable_q``, the flop that drives ``scan_out[7]``. The
-flow's own clock report on the same layout, with the SDC's 5% derates, gives
-320.2 to 420.5 ps late at SS and 164.8 to 239.3 ps early at FF.
+the functional ports lie within 12.2 ps of the mean at SS and 13.4 ps at FF.
+The largest offsets are on the registers of the scan ports, which shift at
+100 MHz, and the latest is ``taps[1].sram.chip_enable_q``, the flop that
+drives ``scan_out[6]``, 34.8 ps after the mean at SS. The flow's own clock
+report on the same database, with the SDC's 5% derates, gives 328.6 to
+411.7 ps late at SS and 166.5 to 231.5 ps early at FF.
 
 Every input and output delay in the SDC counts from the clock at the block's
 registers, not at its ``clk`` pin. The sign-off tool's ``at_mean_arrival``
 procedure picks the register whose clock arrival is nearest the mean and
-makes it the delays' reference pin. The hand-off SDC names that register
-directly, since that procedure is not part of the views. For example, the
-380 ps on ``fft_data`` means that the data must be at the pin 380 ps after the
-clock reaches the block's registers, which at SS is 723.0 ps after the clock
-edge at ``clk``.
+makes it the delays' reference pin. The hand-off SDC names one such register
+for both corners directly (``loop_filter.u5_tau_integral[7]``, within 0.2 ps
+of the mean at SS and at FF in the partial run), since that procedure is not
+part of the views. For example, the 380 ps on ``fft_data`` means that the
+data must be at the pin 380 ps after the clock reaches the block's registers,
+which at SS is 724.5 ps after the clock edge at ``clk``.
 
 For the top, this means that its registers on the port paths get the full
 budgets only when they are clocked together with the block's registers, so
@@ -193,16 +193,18 @@ the chip's tree must reach each instance's ``clk`` pin one insertion delay
 ahead of them. Any difference moves from one side of the budget to the other.
 A chip register clocked 20 ps after the block's registers leaves 360 ps for
 an input to the FFT port and 400 ps for an output of the demapper port, and
-its hold margins move the other way. The insertion delay is 343.0 ps at SS
-and 214.5 ps at FF, and a chip tree will not scale the same way, so the
+its hold margins move the other way. The insertion delay is 344.5 ps at SS
+and 215.2 ps at FF, and a chip tree will not scale the same way, so the
 balance holds at one corner only.
 
-The Liberty views carry the insertion delay in their arcs from ``clk``
-(262.5 to 374.5 ps at SS and 163.5 to 252.8 ps at FF, rising) and leave the
-clock's driving cell out, so the chip's own clock buffer is timed once. The
-sign-off tool's top level counts only the top's own registers in its skew and
-latency, and it does not compare the budgets of the two levels. The chip's
-flat timing with the block's netlist and SPEF is what shows that they match.
+The Liberty views built from this database carry the insertion delay in their
+arcs from ``clk`` (270.1 to 366.0 ps at SS and 165.3 to 245.8 ps at FF,
+rising) and leave the clock's driving cell out, so the chip's own clock buffer
+is timed once. Their delays carry no derate, so the chip's own OCV applies to
+them. The sign-off tool's top level counts only the top's own registers in its
+skew and latency, and it does not compare the budgets of the two levels. The
+chip's flat timing with the block's netlist and SPEF is what shows that they
+match.
 
 Reset
 -----
@@ -264,12 +266,10 @@ chains              flops  pattern after the shift
 1, 2, 3, 5, 6, 7    2,578  true
 ==================  =====  =========================
 
-In shift, sign-off gave the scan ports 7,671 ps of setup slack at ``scan_in``
-and 7,634 ps at ``scan_out`` at SS, and -0.3 ps and 78.5 ps of hold slack at
-FF. The -0.3 ps is the open hold miss on ``scan_in[3]``, which is the same in
-func because the minimum input delay is 0 in both modes. Until it is repaired,
-the chip's path to ``scan_in[3]`` must arrive at least 0.4 ps after that
-minimum at FF.
+In shift, the partial run gives the scan ports 7,671.0 ps of setup slack at
+``scan_in`` and 7,657.3 ps at ``scan_out`` at SS, and 7.5 ps and 78.7 ps of
+hold slack at FF (``scan_in[3]`` and ``scan_out[3]``). The minimum input delay
+is 0 in both modes, so ``scan_in`` holds by the same 7.5 ps in func.
 
 Supply and IR drop
 ------------------
@@ -289,14 +289,15 @@ instance must be placed so that the chip's bumps fall on these points, or the
 block's drop has to be computed again with the real bump positions.
 
 The limit is 3% static drop per rail (21 mV at 0.7 V), and it is shared
-between the block and the chip, because their drops add. Sign-off gave the
-following, with the workload's power of 112.8 mW for each instance at TT:
+between the block and the chip, because their drops add. The ir check of the
+partial run gave the following, with the workload's power of 112.9 mW for
+each instance at TT (the power of ``next_signoff_2``):
 
 ====  =======================  =================================  ==========================
 rail  block's drop (estimate)  worst point                        left for the chip's network
 ====  =======================  =================================  ==========================
-VDD   8.87 mV, 1.27%           clock buffer at (232.7, 54.8) um   12.13 mV, 1.73%
-VSS   16.85 mV, 2.41%          clock buffer at (273.7, 59.4) um   4.15 mV, 0.59%
+VDD   8.79 mV, 1.26%           clock buffer at (232.7, 54.8) um   12.21 mV, 1.74%
+VSS   16.84 mV, 2.41%          clock buffer at (273.7, 59.4) um   4.16 mV, 0.59%
 ====  =======================  =================================  ==========================
 
 VSS rises more than VDD drops, although it has more feed points, because the
@@ -326,9 +327,10 @@ Views
 -----
 
 ``make handoff`` builds the views from the final database under
-``build/upt/handoff/``. The ones described here were built by the same
-``make signoff`` from the database that sign-off read, and they passed their
-check (run record "Hand-off views").
+``build/upt/handoff/``. The ones described here were built by ``make handoff
+check-views`` from the database that ``next_signoff_2`` read, beside that
+run, and they passed their check (run record "Hand-off views", section
+"Views of the next pass").
 
 ===================================  ============  =====================================================
 file                                 corner, mode  contents and use
@@ -365,12 +367,12 @@ The kit's SRAM Liberty has a typical view only. The SDC derates its delays by
 These figures rest on it and are estimates:
 
 - the timing of every path to and from an SRAM pin inside the block. Timed
-  one corner at a time on sign-off's parasitics, every SRAM input holds by at
-  least 2.2 ps at FF (``taps[2]``) with no hold buffer, and the read data
-  leaves at least 603.3 ps at SS (``taps[3]``). The clock report puts the
-  SRAMs 3.7 to 30.0 ps ahead of the mean of their pin registers at SS, and
-  from 8.3 ps behind to 13.9 ps ahead at FF.
-- the block's power (112.8 mW at TT, of which 49.1 mW is the SRAMs), since
+  one corner at a time on sign-off's parasitics in the partial run, every
+  SRAM input holds by at least 4.2 ps at FF (``loop_state``) with no hold
+  buffer, and the read data has at least 624.0 ps of setup slack at SS
+  (``taps[3]``). The clock report puts the SRAMs 15.4 to 28.7 ps ahead of the
+  mean of their pin registers at SS and 1.4 to 12.3 ps ahead at FF.
+- the block's power (112.9 mW at TT, of which 49.1 mW is the SRAMs), since
   the SRAMs' power is only what their typical view gives
 - the IR drop above, which rests on the same SRAM power
 
@@ -395,8 +397,8 @@ tree and on the final layout.
 The plan's table is ``doc/slice_plan.csv``, generated from the flow's plan,
 with one line for each register giving its column, its row and the SRAM pin
 it is aligned with. The plan covers 5,920 registers: 2,532 SRAM pin
-registers, the 2,256 registers of both lanes and 1,132 of the tap path (run
-record "Closure pass"). The layout check found all 5,920 within one site of
-their places after placement, after the clock tree and on the final layout,
-and the table that the views carry equals the committed one. The chip needs
-the plan only if the block is rebuilt or changed by an ECO.
+registers, the 2,256 registers of both lanes and 1,132 of the tap path. The
+layout checks of ``next_signoff_2`` found all 5,920 within one site of their
+places after placement, after the clock tree and on the final layout, and the
+table that the views of this database carry equals the committed one. The
+chip needs the plan only if the block is rebuilt or changed by an ECO.
