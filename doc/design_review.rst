@@ -520,8 +520,25 @@ row names the run record that shows the figures before and after the fix.
      - high
      - The ECO reads the SPEF before the constraints: the same path then
        reads +0.25 ps on sign-off's SPEF, within 0.6 ps. The routed timing
-       session after the detailed route and the final stage's report still
-       read the constraints first, so their port-path figures are not
-       sign-off's. The second whole sign-off run passed slack (+3.1 ps,
-       against +3.7 ps in the ECO's session). Open for the report sessions.
-     - run record "Next pass: the slew fixes from a clean build folder"
+       session and the report sessions now read their parasitics first too
+       (commit 19f3e9f). In the release run the final stage's report read
+       +3.2 ps and +2.1 ps against sign-off's +2.5 ps and
+       +2.1 ps. The repair stages up to global route still read the
+       constraints before any parasitics: at global route the stage saw
+       +10.0 ps and its report session +6.6 ps. The ECO, which reads the
+       SPEF first, settles the port paths, so this part stays open as low.
+     - run records "Next pass: the slew fixes from a clean build folder" and
+       "Release 1.0"
+   * - L14
+     - The detailed router reached 47.6 GB on a 48.3 GB machine, the same at 8
+       and at 12 threads, and the next pass's route needed a swap file added
+       by hand.
+     - high
+     - The router keeps every worker of a batch (a quarter of an iteration's
+       windows) until the batch ends, and with the C library's allocator the
+       freed memory stayed with the process from batch to batch. The
+       router's session now loads jemalloc, which returns it. In the release
+       run, with no swap file, the router peaked at 43.7 GB and finished in
+       1 h 02 min of routing against 1 h 26 min, leaving 4.5 GB. One batch
+       is now the whole peak, and the router has no setting for its size.
+     - run records "Router memory" and "Release 1.0"

@@ -56,6 +56,43 @@ The fix
 The route stage loads jemalloc into the router's session alone
 (``DROUTE_MALLOC`` in ``flow/upt.mk``, commit 19f3e9f), stops if the library
 is missing, and records the router's own time and maximum resident size in
-``build/upt/droute/router_time.txt``. A whole route on this allocator has
-not been measured in this record; its peak is given where a run of the whole
-flow records it.
+``build/upt/droute/router_time.txt``.
+
+The whole route on jemalloc
+---------------------------
+
+The release run (record "Release 1.0") routed its own global route on this
+allocator at 8 threads, on a machine without a swap file. The router's memory
+now falls at the end of every batch, and each batch starts from a few GB:
+
+============  ===============================  ===============================
+iteration 0   next pass (C library)            release run (jemalloc)
+============  ===============================  ===============================
+10%           14.3 GB                          13.8 GB
+20%           28.8 GB                          27.7 GB
+30%           33.8 GB                          8.6 GB
+50%           36.8 GB                          35.1 GB
+60%           38.0 GB                          17.9 GB
+80%           42.9 GB                          9.8 GB
+100%          44.3 GB                          8.0 GB
+============  ===============================  ===============================
+
+==========================  =====================  =====================
+whole route                 next pass              release run
+==========================  =====================  =====================
+router's peak               47,574 MB              43,744 MB
+machine memory in use       47.9 GB (swap added)   43.8 GB, no swap
+iteration 0                 28 min 31 s            19 min 00 s
+iteration 1                 29 min 25 s            23 min 06 s
+routing in all              1 h 25 min 53 s        1 h 02 min 29 s
+violations after it         0                      0
+==========================  =====================  =====================
+
+The router's peak is its maximum resident size (``time``: 44,793,760 kB),
+reached at the end of a batch in iteration 1, and the machine's memory in
+use is the largest of the 30 s samples. That leaves 4.5 GB of the machine's
+48.3 GB, about 9%. The memory of one batch, which the allocator cannot
+reduce, is now the whole peak: the router holds a quarter of an iteration's
+windows at once on this outline, and the installed router offers no setting
+for the size of a batch. A larger block, or a route with more violations in
+its first iterations, would need that setting or a larger machine.

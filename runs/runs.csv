@@ -71,3 +71,6 @@ next_signoff_2,frozen RTL with register-keeping synthesis (136116 cells),whole s
 router_probe_arena2,frozen RTL with register-keeping synthesis (136116 cells),detailed router alone to the end of iteration 0 on next_groute with MALLOC_ARENA_MAX=2,,,,,,,,stopped: pin access not done after 31 min at 8 threads (7 min 31 s with the default allocator)
 router_probe_jemalloc,frozen RTL with register-keeping synthesis (136116 cells),detailed router alone to the end of iteration 0 on next_groute with jemalloc,,,,,,,,iteration 0: 12.7 GB at 10%; 26.6 GB at 20%; 7.1 GB at 30% after the first batch ended; 23.5 GB at 40% (8378 violations as in next_droute); stopped by the kernel at 33.6 GB when a whole sign-off run started beside it; 7 threads
 ci_19f3e9f,frozen RTL,.ci/run on a fresh clone with an empty HOME (commit 19f3e9f),,,,,,,,passed in 11 min 29 s at 6 threads; maximum resident size 2.7 GB
+release_droute,frozen RTL with register-keeping synthesis (136116 cells),detailed route in make signoff from a clean checkout of 19f3e9f (jemalloc; 8 threads),-33.1,-59.7,-2.8,,0,142031,57.52%,routed timing with the SPEF read before the constraints; 1 h 02 min 29 s of routing; router peak 43744 MB (time); machine memory in use at most 43.8 GB of 48.3 GB; no swap
+release_eco,frozen RTL with register-keeping synthesis (136116 cells),timing ECO in make signoff from a clean checkout of 19f3e9f,3.2,0.0,2.1,,,142031,57.52%,2 slew swaps (3 pins over 313.6 ps); 17 setup swaps on 7 endpoints; 35 hold swaps on 25 endpoints; no cell moved or added; 5 min 39 s at 8 threads; 3.9 GB
+release_signoff,frozen RTL with register-keeping synthesis (136116 cells),make signoff THREADS=8 SIGNOFF_JOBS=11 from a clean checkout of 19f3e9f and an empty build folder (release 1.0),2.5,0.0,2.1,,0,142031,20395,SIGNOFF PASS: 30 passed; setup +2.5 ps SS +85.3 TT +127.8 FF; hold +2.1 ps FF; worst slew 303.3 ps at SS; clock slew 30.50 ps at TT; port skew 34.5 ps; IR VDD 1.25% VSS 2.40%; power 112.9 mW; record within 2% of next_signoff_2; project checks and hand-off views passed; sign-off 60 min at 11 jobs; make 3 h 48 min

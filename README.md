@@ -9,22 +9,19 @@ quality weight, keeps the minislot taps current by LMS, and tells the MAC when
 a user's pre-equalizer should be adjusted. It is hardened as one flat ASAP7
 block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 
-![Routed layout of the next pass's final database, as the second whole sign-off run read it (flow of commit 7d62723; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
+![Routed layout of release 1.0's final database (run `release_signoff`, flow of commit 19f3e9f; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
 
-The block has **SIGNOFF PASS** from the sign-off command on the final
-database of the next pass (run `next_signoff_2`, flow of commit 7d62723,
-record `runs/next_pass.rst`): 29 checks passed, among them slack (setup +3.1
-ps at SS, hold +2.0 ps at FF, in both modes), electrical (worst slew 285.9
-ps), routing, drc, lvs, equiv, gatesim, rtl, clocks, ir and power, and the
-project's own checks passed on the same database. The database was built from
-a clean build folder, stage by stage; the first whole sign-off run on it
-(`next_signoff_1`, flow of commit 3b6aa56) missed setup by 0.35 ps on a port
-path and slew by 6.9 ps on one net, and the timing ECO was then changed to fix
-both causes and run again. Two things stand between this and release 1.0:
-one `make signoff` from a clean checkout and build folder has not been run on
-this flow, and the detailed router's peak memory (47.6 GB at 8 threads)
-leaves no headroom on a 48 GB machine; a swap file was on the machine during
-the route.
+**Release 1.0** is signed off. It rests on run `release_signoff`: one
+`make signoff` from a clean checkout of commit 19f3e9f and an empty build
+folder, on a machine of 48.3 GB with no swap file (record
+`runs/release_1_0.rst`). The sign-off command gave **SIGNOFF PASS** with 30
+checks passed (frozen, antenna, levels and faults had nothing to judge),
+among them lock, slack (setup +2.5 ps at SS, hold +2.1 ps at FF, in both
+modes), electrical (worst slew 303.3 ps), routing, drc, lvs, equiv, gatesim,
+rtl, clocks, ir, power and record. The project's own checks passed in the same
+run, and the hand-off views were built from its final database and passed
+their check. The release commit adds only records and documents to 19f3e9f;
+no file that the flow or the sign-off command reads changed.
 `signoff/pending` is empty, since no sign-off item is open.
 
 ## RTL freeze
@@ -41,55 +38,58 @@ are unchanged. With register-keeping synthesis the RTL now synthesizes to
 
 ## Targets and results
 
-Figures come from the next pass's second whole sign-off run `next_signoff_2`
-(flow of commit 7d62723, record `runs/next_pass.rst`) unless marked. Sign-off
-figures are at SS for setup and FF for hold; figures that rest on the SRAMs'
+Figures come from release 1.0's run `release_signoff` (flow of commit
+19f3e9f, record `runs/release_1_0.rst`) unless marked. Sign-off figures are
+at SS for setup and FF for hold; figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) | met: setup +3.1 ps at SS (+85.0 ps at TT, +127.8 ps at FF); the first run on the same route missed by 0.35 ps on a port path | `next_signoff_2`, 7d62723 |
-| hold | met at SS and FF | met: +2.0 ps at FF, +8.7 ps at TT, +16.7 ps at SS, in both modes | `next_signoff_2`, 7d62723 |
-| flow's routed timing against sign-off | within a few ps | the ECO's session, which now reads the SPEF before the constraints, read +3.7 ps and +2.0 ps against sign-off's +3.1 ps and +2.0 ps; the routed and final report sessions still read the constraints first (design review L13) | `next_eco_2`, `next_signoff_2` |
+| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready`; +3.1 ps on the earlier pass's database (`next_signoff_2`) | `release_signoff`, 19f3e9f |
+| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | `release_signoff`, 19f3e9f |
+| flow's routed timing against sign-off | within a few ps | the ECO read +3.2 ps and +2.1 ps and the final report session +3.2 ps and +2.1 ps, against sign-off's +2.5 ps and +2.1 ps; every routed session now reads the SPEF before the constraints (design review L13) | `release_signoff` |
 | throughput | at most 1,390 cycles a symbol | 1,245 | sign-off bench, `+case=workload` |
 | fine phase loop | at most 12 cycles | 10 (lane assertion) | sign-off bench |
-| testbench | every run passes | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | `next_signoff_2` |
-| coverage | 90% lines and branches | 99.7% and 99.3% | `next_signoff_2` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (survivors 6, 99 and 104 listed in `doc/verification.rst`) | `next_signoff_2` |
-| netlist against RTL | every register pairs | every item of rtl and equiv passes on the final database; 1 of 63,894 compare points rests on 20,000 random cycles | `next_signoff_1`, `next_signoff_2` |
-| size | about 48,000 cells; sign-off bar 144,000 synthesized | 136,106 synthesized, 142,022 placed, 2.8 times the estimate | `next_signoff_2` |
-| starting utilization | 56% | 55.88% at the floorplan; 57.52% on the final database | layout check, `next_signoff_2` |
+| testbench | every run passes | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | `release_signoff` |
+| coverage | 90% lines and branches | 99.7% and 99.3% | `release_signoff` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (survivors 6, 99 and 104 listed in `doc/verification.rst`) | `release_signoff` |
+| netlist against RTL | every register pairs | every item of rtl and equiv passes on the final database; 1 of 63,894 compare points rests on 20,000 random cycles | `release_signoff` |
+| size | about 48,000 cells; sign-off bar 144,000 synthesized | 136,106 synthesized, 142,031 placed, 2.8 times the estimate | `release_signoff` |
+| starting utilization | 56% | 55.88% at the floorplan; 56.40% after placement; 57.52% on the final database | layout check, `release_signoff` |
 | outline | about 3:2, at most 61,246 um2 | die 301.644 by 203.040 um (61,246 um2, 1.486) | layout check |
-| SLVT share | at most 28% of cells | 0.95% on the final database | layout check on the database of `next_signoff_2` |
-| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place after placement, the tree and on the final database; table in `doc/slice_plan.csv` | layout check on the database of `next_signoff_2` |
-| clock slew | at most 60 ps at TT | met: 30.35 ps over 20,622 register clock pins; port skew 34.8 ps at SS (at most 47.05) | `next_signoff_2` |
-| SRAM clock lead | enough for hold at the SRAM inputs (design review R10 planned about 50 ps) | met at the lead that the layout gives: 15.4 to 28.7 ps at SS, 1.4 to 12.3 ps at FF; SRAM input hold 4.2 ps at worst with no hold buffer (clock report); sign-off's hold passes at every endpoint (estimates) | clock report and `next_signoff_2` |
-| hold buffers | few | 1,705 (180 scan, 0 SRAM, 1,525 functional), against 13,708 in the routed pass | clock report on the database of `next_signoff_2` |
-| slew | at most 320 ps (Liberty) | met: worst 285.9 ps at SS, 264.5 ps at TT, 268.7 ps at FF (245 pins over on the closure pass, 2 on the first run of this pass) | `next_signoff_2` |
-| detailed routing, DRC, LVS | clean | pass: 0 router violations (1 h 26 min at 8 threads), sign-off routing, drc and lvs clean | `next_droute`, `next_signoff_2` |
-| router memory | headroom on a 48 GB machine without a swap file | not met: peak 47.6 GB at 8 threads (47.7 GB at 12); a swap file was added during the route and no page of it was seen in use | `next_pass` |
-| CI | about 20 minutes | 13 min 32 s at 8 threads | `.ci/run`, fe2e983 |
-| IR drop | at most 3% per rail | 1.26% on VDD, 2.41% on VSS (estimate) | `next_signoff_2` |
-| power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | `next_signoff_2` |
+| SLVT share | at most 28% of cells | 0.85% on the final database | layout check in `release_signoff` |
+| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place after placement, the tree and on the final database; table in `doc/slice_plan.csv` | layout check in `release_signoff` |
+| clock slew | at most 60 ps at TT | met: 30.5 ps over 20,622 register clock pins; port skew 34.5 ps at SS (at most 47.05) | `release_signoff` |
+| SRAM clock lead | enough for hold at the SRAM inputs (design review R10 planned about 50 ps) | met at the lead that the layout gives: 12.3 to 29.7 ps at SS, from 1.3 ps behind to 12.5 ps ahead at FF; SRAM input hold 5.0 ps at worst with no hold buffer (clock report); sign-off's hold passes at every endpoint (estimates) | clock report and sign-off in `release_signoff` |
+| hold buffers | few | 1,728 (181 scan, 0 SRAM, 1,547 functional), against 13,708 in the routed pass | clock report in `release_signoff` |
+| slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS, 257.3 ps at TT, 265.0 ps at FF | `release_signoff` |
+| detailed routing, DRC, LVS | clean | pass: 0 router violations (1 h 02 min of routing at 8 threads), sign-off routing, drc and lvs clean | `release_signoff` |
+| router memory | headroom on a 48 GB machine without a swap file | met: peak 43.7 GB of 48.3 GB with no swap file (jemalloc), against 47.6 GB before; 4.5 GB left, and one batch of route workers is now the whole peak | `release_signoff`, `runs/router_memory.rst` |
+| CI | about 20 minutes | 11 min 29 s at 6 threads | `.ci/run`, 19f3e9f |
+| IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | `release_signoff` |
+| power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | `release_signoff` |
 
-Of the findings of the reading of the routed pass (design review L1 to L12),
+Of the findings of the reading of the routed pass (design review L1 to L14),
 these are shown closed by runs: the flow's routed timing agrees with sign-off
 on the same database (L1), the ECO gives a database (L2, by flavour swaps),
 setup repair covers every endpoint and keeps its gains (L3), the hold buffers
-fell from 13,708 to 1,802 (L4), the density follows the outline (L5), every
+fell from 13,708 to 1,728 (L4), the density follows the outline (L5), every
 register of the lanes and the tap path is sliced and held in place (L6), the
 tree meets the clock slew at TT (L7), the SRAM pins meet their checks at the
 lead that the layout gives (L8), the VSS rise is explained and read again
-(L9, 2.41%), the hand-off views are built and checked on the database of the
-whole sign-off run (L10), and the final netlist pairs with the RTL (L12).
+(L9, 2.40%), the hand-off views are built and checked by the release run
+(L10), the slew misses after routing are gone (L11), the final netlist pairs
+with the RTL (L12), the routed and report sessions read the SPEF before the
+constraints (L13), and the router's memory leaves 4.5 GB on a 48 GB machine
+(L14).
 
-The slew misses after routing (L11) are closed by this pass: the split of
-nets of many loads, the repair at global route and the ECO's slew pass
-(`runs/next_pass.rst`). Open are the router's memory (47.6 GB at its peak at
-8 threads and 47.7 GB at 12, no headroom on a 48 GB machine, so the thread
-count is not its cause), the report sessions that read the constraints before
-the SPEF (L13), and the release run: release 1.0 waits for one `make signoff`
-from a clean checkout and build folder.
+Still open, and not sign-off items: the repair stages up to global route
+choose the port budgets' reference register before any parasitics (L13, low;
+the ECO settles the port paths on the SPEF), the router's headroom is thin
+(9%) because the installed router has no setting for the size of its batches
+(L14), and the flow repeats its results but not to the bit from the clock tree
+on (the release run's tree came out one cell larger than the earlier pass's).
+The three surviving mutants stay listed in `doc/verification.rst`.
 
 ## Use
 
@@ -118,10 +118,13 @@ through all eight chains side by side, and last the four-state simulation for
 | `python3 model/gen_cases.py` | regenerates the testbench cases from the reference model |
 
 `THREADS` (default 4) pins the thread count of every run, except the
-detailed router, which runs at `DROUTE_THREADS` (8). The last CI pass took
-13 min 32 s at 8 threads on commit fe2e983 (record `runs/next_pass.rst`),
-against an aim of about 20 minutes; synthesis, the power grid and global
-placement are most of it. The timing ECO (`make
+detailed router, which runs at `DROUTE_THREADS` (8). `make signoff` runs the
+sign-off command with `SIGNOFF_JOBS` (default `THREADS`) jobs and, beside it,
+the project's checks at `CHECK_THREADS` (4); release 1.0 used
+`make signoff THREADS=8 SIGNOFF_JOBS=11`, 3 h 48 min in all. The last CI pass
+took 11 min 29 s at 6 threads on commit 19f3e9f, against an aim of about 20
+minutes; synthesis, the power grid and global placement are most of it.
+The timing ECO (`make
 eco`, on by default) swaps cells between threshold flavours on the routed
 database, which leaves every pin and wire in place, so it needs no new route:
 faster flavours for setup and slower ones for hold, each kept only if the
