@@ -14,25 +14,20 @@ The block is one flat ASAP7 hard macro with one clock ``clk`` at 1.0625 GHz
 is 301.644 by 203.040 um and never grows. Clock, reset and scan pins are on
 the south edge.
 
-The block is signed off. The sign-off command gave SIGNOFF PASS, with 29
-checks passed, on the final database of the next pass (run
-``next_signoff_2``, flow of commit 7d62723, run record "Next pass: the slew
-fixes from a clean build folder", section "Second whole sign-off run").
-Setup is met with 3.1 ps to spare at SS and hold with 2.0 ps at FF, in both
-modes, and the worst slew is 285.9 ps against the 320 ps limit. The
-project's own checks passed on the same database: the layout checks after
-placement, after the clock tree and on the final layout, the clock report,
-the scan shift simulation, the four-state simulation, and the hand-off views
-with their check.
+The block is signed off by the run of release 1.0 (run ``release_signoff``,
+run record "Release 1.0"). That run was one ``make signoff`` from a clean
+checkout of commit 19f3e9f and an empty build folder, and the sign-off
+command gave SIGNOFF PASS with 30 checks passed. Setup is met with 2.5 ps to
+spare at SS and hold with 2.1 ps at FF, in both modes, and the worst slew is
+303.3 ps against the 320 ps limit. The project's own checks passed in the
+same run: the layout checks after placement, after the clock tree and on the
+final layout, the clock report, the scan shift simulation, the four-state
+simulation, and the hand-off views with their check.
 
-Every figure below is for that database and comes from ``next_signoff_2``
-unless another run is named. The detailed reports of that run are no longer
-kept, so the clock insertion, the slacks at the SRAM and scan pins and the IR
-drop were measured again on the same database by the sign-off command with
-only its timing, clocks and ir checks (``signoff run --only
-clocks,ir,timing``). We call it the partial run below. It passed every check
-that it ran, and its worst slacks, port skew, clock slew, mean clock arrival
-and IR drop equal those of ``next_signoff_2``.
+Every figure below is for the final database of ``release_signoff`` and
+comes from that run's sign-off report and project checks unless another run
+is named. Its record check compared the main figures with those of the
+earlier pass (``next_signoff_2``) and found each within its 2% bar.
 
 Ports
 -----
@@ -116,31 +111,33 @@ clock-to-output counted from the mean clock arrival.
 =================  ======================  ===========================  =====================
 ports              setup slack at SS (ps)  block's own part at SS (ps)  hold slack at FF (ps)
 =================  ======================  ===========================  =====================
-``fft_data`` in    217.8                   313.2                        9.3
-``fft_valid`` in   80.9                    450.1                        14.5
-``fft_ready`` out  312.0                   219.0                        87.1
-``dmp_ready`` in   25.0                    506.0                        51.2
-``dmp_valid`` out  151.7                   379.3                        176.2
-``dmp_data`` out   142.0                   389.0                        129.8
-``mac_ready`` in   3.1                     387.9                        50.5
-``mac_valid`` out  185.8                   205.2                        90.6
-``mac_data`` out   59.2                    331.8                        81.1
-``rst_n`` in       227.5                   213.5                        22.5
+``fft_data`` in    216.0                   315.0                        9.1
+``fft_valid`` in   81.7                    449.3                        15.2
+``fft_ready`` out  312.9                   218.1                        86.7
+``dmp_ready`` in   25.6                    505.4                        50.1
+``dmp_valid`` out  149.1                   381.9                        178.4
+``dmp_data`` out   140.9                   390.1                        129.6
+``mac_ready`` in   2.5                     388.5                        47.4
+``mac_valid`` out  183.1                   207.9                        92.4
+``mac_data`` out   59.4                    331.6                        81.6
+``rst_n`` in       228.2                   212.8                        22.2
 =================  ======================  ===========================  =====================
 
 Sign-off's timing reports give the slack of each output but not of each
 input, so we timed every port with OpenROAD once for each corner on the final
-database of ``next_signoff_2``, with that corner's Liberty, the final SPEF
+database of ``release_signoff``, with that corner's Liberty, the final SPEF
 (the same parasitics as sign-off's own extraction) and the functional SDC.
 The SPEF is read before the SDC, as sign-off reads it, so the budgets count
-from the same register (``minislot_map.write_data_q[44]`` at SS). The worst
-setup and hold slacks of these sessions, and the slack of every output, equal
-those of the partial run to 0.001 ps. The port timing that the views' check
+from the same register
+(``tap_updater.write_queue.entries[1][13]`` at SS and
+``loop_filter.u5_tau[0]`` at FF). The worst setup and hold slacks of these
+sessions, and the slack of every output, equal those of the sign-off report
+of ``release_signoff`` to 0.001 ps. The port timing that the views' check
 compares with the Liberty views cannot give these margins, because it is
 counted from the clock edge at ``clk`` with no derate, uncertainty or budget.
 
-Note that ``mac_ready`` has only 3.1 ps left at SS, on the block's worst setup
-path, and ``dmp_ready`` 25.0 ps, so the MAC and the demapper must meet their
+Note that ``mac_ready`` has only 2.5 ps left at SS, on the block's worst setup
+path, and ``dmp_ready`` 25.6 ps, so the MAC and the demapper must meet their
 budgets in full. The FFT source must also be able to hold its output for
 about one symbol, because a frame's last symbol or a configuration packet can
 keep ``fft_ready`` low that long (interface specification, Throughput).
@@ -156,36 +153,38 @@ pin is tapped two tree levels above the leaf buffer of its pin registers,
 through a buffer halfway to the pin, so that the SRAMs are clocked ahead of
 them.
 
-Sign-off's timing in the partial run gave these insertion delays from the
+Sign-off's timing in ``release_signoff`` gave these insertion delays from the
 ``clk`` pin to the register clock pins, each taken midway between its early
 and late arrival:
 
 ==================  =========  ========================  =================================
 corner              mean (ps)  20,622 registers (ps)     346 port registers, from the mean
 ==================  =========  ========================  =================================
-SS, 0.63 V, 100 C   344.5      304.5 to 382.3            within 34.8 ps
-TT, 0.7 V, 25 C     261.4      224.1 to 296.8            within 33.3 ps
-FF, 0.77 V, 0 C     215.2      179.8 to 250.2            within 32.5 ps
+SS, 0.63 V, 100 C   344.6      305.8 to 382.2            within 34.5 ps
+TT, 0.7 V, 25 C     261.4      225.0 to 296.7            within 32.5 ps
+FF, 0.77 V, 0 C     215.2      180.5 to 250.2            within 31.6 ps
 ==================  =========  ========================  =================================
 
-The skew over all registers is 77.8 ps at SS, and sign-off holds the port
+The skew over all registers is 76.4 ps at SS, and sign-off holds the port
 registers within 5% of the period (47.05 ps) of the mean. The 330 registers of
-the functional ports lie within 12.2 ps of the mean at SS and 13.4 ps at FF.
+the functional ports lie within 9.9 ps of the mean at SS and 10.9 ps at FF.
 The largest offsets are on the registers of the scan ports, which shift at
-100 MHz, and the latest is ``taps[1].sram.chip_enable_q``, the flop that
-drives ``scan_out[6]``, 34.8 ps after the mean at SS. The flow's own clock
-report on the same database, with the SDC's 5% derates, gives 328.6 to
-411.7 ps late at SS and 166.5 to 231.5 ps early at FF.
+100 MHz, and the latest is ``taps[3].sram.chip_enable_q``, the flop that
+drives ``scan_out[7]``, 34.5 ps after the mean at SS. The flow's own clock
+report in the same run, with the SDC's 5% derates, gives 330.0 to 411.6 ps
+late at SS and 167.2 to 231.5 ps early at FF.
 
 Every input and output delay in the SDC counts from the clock at the block's
 registers, not at its ``clk`` pin. The sign-off tool's ``at_mean_arrival``
 procedure picks the register whose clock arrival is nearest the mean and
-makes it the delays' reference pin. The hand-off SDC names one such register
-for both corners directly (``loop_filter.u5_tau_integral[7]``, within 0.2 ps
-of the mean at SS and at FF in the partial run), since that procedure is not
-part of the views. For example, the 380 ps on ``fft_data`` means that the
-data must be at the pin 380 ps after the clock reaches the block's registers,
-which at SS is 724.5 ps after the clock edge at ``clk``.
+makes it the delays' reference pin. The functional hand-off SDC names one
+such register for both corners directly (``correlator.s4_operands[63]``,
+within 0.1 ps of the mean at SS and at FF in the timing of
+``release_signoff``), since that procedure is not part of the views. The
+shift SDC names ``loop_filter.u5_tau_predicted[5]``, 1.8 ps after the mean
+at SS. For example, the 380 ps on ``fft_data`` means that the data must be at
+the pin 380 ps after the clock reaches the block's registers, which at SS is
+724.6 ps after the clock edge at ``clk``.
 
 For the top, this means that its registers on the port paths get the full
 budgets only when they are clocked together with the block's registers, so
@@ -193,12 +192,12 @@ the chip's tree must reach each instance's ``clk`` pin one insertion delay
 ahead of them. Any difference moves from one side of the budget to the other.
 A chip register clocked 20 ps after the block's registers leaves 360 ps for
 an input to the FFT port and 400 ps for an output of the demapper port, and
-its hold margins move the other way. The insertion delay is 344.5 ps at SS
+its hold margins move the other way. The insertion delay is 344.6 ps at SS
 and 215.2 ps at FF, and a chip tree will not scale the same way, so the
 balance holds at one corner only.
 
 The Liberty views built from this database carry the insertion delay in their
-arcs from ``clk`` (270.1 to 366.0 ps at SS and 165.3 to 245.8 ps at FF,
+arcs from ``clk`` (271.1 to 365.5 ps at SS and 165.9 to 245.6 ps at FF,
 rising) and leave the clock's driving cell out, so the chip's own clock buffer
 is timed once. Their delays carry no derate, so the chip's own OCV applies to
 them. The sign-off tool's top level counts only the top's own registers in its
@@ -256,8 +255,9 @@ both of its pins are on the south edge, with chain 0 westmost.
 
 Every ``SDFHx1`` stage inverts, because the cell has only a QN output. A chain
 of odd length therefore returns its pattern inverted, and one of even length
-returns it true. The project's scan shift simulation of the final netlist got
-every pattern back after as many shift cycles as its chain has flops:
+returns it true. The project's scan shift simulation of the final netlist in
+``release_signoff`` got every pattern back after as many shift cycles as its
+chain has flops:
 
 ==================  =====  =========================
 chains              flops  pattern after the shift
@@ -266,10 +266,10 @@ chains              flops  pattern after the shift
 1, 2, 3, 5, 6, 7    2,578  true
 ==================  =====  =========================
 
-In shift, the partial run gives the scan ports 7,671.0 ps of setup slack at
-``scan_in`` and 7,657.3 ps at ``scan_out`` at SS, and 7.5 ps and 78.7 ps of
-hold slack at FF (``scan_in[3]`` and ``scan_out[3]``). The minimum input delay
-is 0 in both modes, so ``scan_in`` holds by the same 7.5 ps in func.
+In shift, ``release_signoff`` gives the scan ports 7,670.8 ps of setup slack
+at ``scan_in`` and 7,657.7 ps at ``scan_out`` at SS, and 7.7 ps and 78.7 ps
+of hold slack at FF (``scan_in[3]`` and ``scan_out[3]``). The minimum input
+delay is 0 in both modes, so ``scan_in`` holds by the same 7.7 ps in func.
 
 Supply and IR drop
 ------------------
@@ -289,22 +289,22 @@ instance must be placed so that the chip's bumps fall on these points, or the
 block's drop has to be computed again with the real bump positions.
 
 The limit is 3% static drop per rail (21 mV at 0.7 V), and it is shared
-between the block and the chip, because their drops add. The ir check of the
-partial run gave the following, with the workload's power of 112.9 mW for
-each instance at TT (the power of ``next_signoff_2``):
+between the block and the chip, because their drops add. The ir check of
+``release_signoff`` gave the following, with that run's workload power of
+112.9 mW for each instance at TT:
 
 ====  =======================  =================================  ==========================
 rail  block's drop (estimate)  worst point                        left for the chip's network
 ====  =======================  =================================  ==========================
-VDD   8.79 mV, 1.26%           clock buffer at (232.7, 54.8) um   12.21 mV, 1.74%
-VSS   16.84 mV, 2.41%          clock buffer at (273.7, 59.4) um   4.16 mV, 0.59%
+VDD   8.78 mV, 1.25%           clock buffer at (232.7, 54.8) um   12.22 mV, 1.75%
+VSS   16.83 mV, 2.40%          clock buffer at (273.7, 59.4) um   4.17 mV, 0.60%
 ====  =======================  =================================  ==========================
 
 VSS rises more than VDD drops, although it has more feed points, because the
 VSS pads stop at x = 50 and 250 um while the VDD pads reach 25 and 275 um. The
 outer strip on each side, where the VSS worst point lies, is fed on VSS only
 sideways through the M8 and M9 straps (design review, finding L9). The chip
-should therefore plan on 0.59% for its own VSS network up to the bumps over
+should therefore plan on 0.60% for its own VSS network up to the bumps over
 each instance.
 
 Layers, halos and keep-outs
@@ -327,10 +327,10 @@ Views
 -----
 
 ``make handoff`` builds the views from the final database under
-``build/upt/handoff/``. The ones described here were built by ``make handoff
-check-views`` from the database that ``next_signoff_2`` read, beside that
-run, and they passed their check (run record "Hand-off views", section
-"Views of the next pass").
+``build/upt/handoff/``. The ones described here were built by
+``release_signoff`` from its final database, beside the sign-off command,
+and they passed their check (run record "Release 1.0", section "Project
+checks").
 
 ===================================  ============  =====================================================
 file                                 corner, mode  contents and use
@@ -366,12 +366,13 @@ The kit's SRAM Liberty has a typical view only. The SDC derates its delays by
 10% each way and its setup and hold by 10%, in both modes and at every corner.
 These figures rest on it and are estimates:
 
-- the timing of every path to and from an SRAM pin inside the block. Timed
-  one corner at a time on sign-off's parasitics in the partial run, every
-  SRAM input holds by at least 4.2 ps at FF (``loop_state``) with no hold
-  buffer, and the read data has at least 624.0 ps of setup slack at SS
-  (``taps[3]``). The clock report puts the SRAMs 15.4 to 28.7 ps ahead of the
-  mean of their pin registers at SS and 1.4 to 12.3 ps ahead at FF.
+- the timing of every path to and from an SRAM pin inside the block. In the
+  sign-off timing of ``release_signoff``, every SRAM input holds by at least
+  5.0 ps at FF (``taps[1]``) with no hold buffer, and the read data has at
+  least 622.6 ps of setup slack at SS (``taps[3]``). The clock report of the
+  same run puts the SRAMs 12.3 to 29.7 ps ahead of the mean of their pin
+  registers at SS. At FF they range from 1.3 ps behind (``taps[3]``) to
+  12.5 ps ahead.
 - the block's power (112.9 mW at TT, of which 49.1 mW is the SRAMs), since
   the SRAMs' power is only what their typical view gives
 - the IR drop above, which rests on the same SRAM power
@@ -398,7 +399,7 @@ The plan's table is ``doc/slice_plan.csv``, generated from the flow's plan,
 with one line for each register giving its column, its row and the SRAM pin
 it is aligned with. The plan covers 5,920 registers: 2,532 SRAM pin
 registers, the 2,256 registers of both lanes and 1,132 of the tap path. The
-layout checks of ``next_signoff_2`` found all 5,920 within one site of their
+layout checks of ``release_signoff`` found all 5,920 within one site of their
 places after placement, after the clock tree and on the final layout, and the
 table that the views of this database carry equals the committed one. The
 chip needs the plan only if the block is rebuilt or changed by an ECO.
