@@ -5,7 +5,7 @@ suppress_message STA 1212
 suppress_message STA 1111
 
 # corners
-# SS at 0.63 V, 100 C times setup and FF at 0.77 V, 25 C times hold. The SRAMs have
+# SS at 0.63 V, 100 C times setup and FF at 0.77 V, 0 C times hold. The SRAMs have
 # one typical view, which serves both.
 define_corners ss ff
 foreach lib $::env(SS_LIBS) {
