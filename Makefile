@@ -166,7 +166,7 @@ signoff: final bumps
 	$(MAKE) project-checks THREADS=$(CHECK_THREADS) > $(PROJECT_CHECKS_LOG) 2>&1 || status=1; \
 	wait $$sign_pid || status=1; \
 	echo "project checks: $$( [ $$status -eq 0 ] && echo see || echo FAILED, see) $(PROJECT_CHECKS_LOG)"; \
-	grep -E '^(check-layout|clock-report|scan-sim|four-state|handoff|check-views): ' $(PROJECT_CHECKS_LOG) || true; \
+	grep '^project check: ' $(PROJECT_CHECKS_LOG) || true; \
 	exit $$status
 
 # the project's own checks on the final database, each one run whatever the
@@ -177,14 +177,14 @@ project-checks:
 	  db=$$(case $$stage in place) echo $(BUILD_DIR)/place/upt_placed.odb;; cts) echo $(BUILD_DIR)/cts/upt_cts.odb;; \
 	    final) echo $(BUILD_DIR)/final/upt.odb;; esac); \
 	  if $(MAKE) check-layout STAGE=$$stage LAYOUT_DB=$$db; then r=pass; else r=FAIL; status=1; fi; \
-	  echo "check-layout: $$stage $$r"; \
+	  echo "project check: check-layout $$stage $$r"; \
 	done; \
 	for t in clock-report scan-sim four-state; do \
 	  if $(MAKE) $$t LAYOUT_DB=$(BUILD_DIR)/final/upt.odb; then r=pass; else r=FAIL; status=1; fi; \
-	  echo "$$t: $$r"; \
+	  echo "project check: $$t $$r"; \
 	done; \
-	if $(MAKE) handoff; then echo "handoff: pass"; else echo "handoff: FAIL"; status=1; fi; \
-	if $(MAKE) check-views; then echo "check-views: pass"; else echo "check-views: FAIL"; status=1; fi; \
+	if $(MAKE) handoff; then r=pass; else r=FAIL; status=1; fi; echo "project check: handoff $$r"; \
+	if $(MAKE) check-views; then r=pass; else r=FAIL; status=1; fi; echo "project check: check-views $$r"; \
 	exit $$status
 
 # project checks
