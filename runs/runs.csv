@@ -74,3 +74,4 @@ ci_19f3e9f,frozen RTL,.ci/run on a fresh clone with an empty HOME (commit 19f3e9
 release_droute,frozen RTL with register-keeping synthesis (136116 cells),detailed route in make signoff from a clean checkout of 19f3e9f (jemalloc; 8 threads),-33.1,-59.7,-2.8,,0,142031,57.52%,routed timing with the SPEF read before the constraints; 1 h 02 min 29 s of routing; router peak 43744 MB (time); machine memory in use at most 43.8 GB of 48.3 GB; no swap
 release_eco,frozen RTL with register-keeping synthesis (136116 cells),timing ECO in make signoff from a clean checkout of 19f3e9f,3.2,0.0,2.1,,,142031,57.52%,2 slew swaps (3 pins over 313.6 ps); 17 setup swaps on 7 endpoints; 35 hold swaps on 25 endpoints; no cell moved or added; 5 min 39 s at 8 threads; 3.9 GB
 release_signoff,frozen RTL with register-keeping synthesis (136116 cells),make signoff THREADS=8 SIGNOFF_JOBS=11 from a clean checkout of 19f3e9f and an empty build folder (release 1.0),2.5,0.0,2.1,,0,142031,20395,SIGNOFF PASS: 30 passed; setup +2.5 ps SS +85.3 TT +127.8 FF; hold +2.1 ps FF; worst slew 303.3 ps at SS; clock slew 30.50 ps at TT; port skew 34.5 ps; IR VDD 1.25% VSS 2.40%; power 112.9 mW; record within 2% of next_signoff_2; project checks and hand-off views passed; sign-off 60 min at 11 jobs; make 3 h 48 min
+ci_889d5f9,frozen RTL,.ci/run on a fresh clone with an empty HOME (commit 889d5f9),,,,,,,,passed in 11 min 13 s at 8 threads

@@ -65,7 +65,7 @@ typical-only views are estimates.
 | slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS, 257.3 ps at TT, 265.0 ps at FF | `release_signoff` |
 | detailed routing, DRC, LVS | clean | pass: 0 router violations (1 h 02 min of routing at 8 threads), sign-off routing, drc and lvs clean | `release_signoff` |
 | router memory | headroom on a 48 GB machine without a swap file | met: peak 43.7 GB of 48.3 GB with no swap file (jemalloc), against 47.6 GB before; 4.5 GB left, and one batch of route workers is now the whole peak | `release_signoff`, `runs/router_memory.rst` |
-| CI | about 20 minutes | 11 min 29 s at 6 threads | `.ci/run`, 19f3e9f |
+| CI | about 20 minutes | 11 min 13 s at 8 threads (11 min 29 s at 6 threads on 19f3e9f) | `.ci/run`, 889d5f9 |
 | IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | `release_signoff` |
 | power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | `release_signoff` |
 
@@ -122,7 +122,7 @@ detailed router, which runs at `DROUTE_THREADS` (8). `make signoff` runs the
 sign-off command with `SIGNOFF_JOBS` (default `THREADS`) jobs and, beside it,
 the project's checks at `CHECK_THREADS` (4); release 1.0 used
 `make signoff THREADS=8 SIGNOFF_JOBS=11`, 3 h 48 min in all. The last CI pass
-took 11 min 29 s at 6 threads on commit 19f3e9f, against an aim of about 20
+took 11 min 13 s at 8 threads on commit 889d5f9, against an aim of about 20
 minutes; synthesis, the power grid and global placement are most of it.
 The timing ECO (`make
 eco`, on by default) swaps cells between threshold flavours on the routed
