@@ -118,3 +118,15 @@ from the clock tree on, so another run of the same commit can differ by a few
 ps, within the record check's bar. The run's memory and time were sampled
 every 30 s by a watcher outside the make; the router's own peak is from
 ``time``.
+
+After the release
+-----------------
+
+Two later commits change no stage input that the release run built from
+except a comment: the setup script's comment on the FF corner (0 C, as the
+libraries give it; every stage's hash changes with it, so a build folder
+rebuilds), and ``make signoff``'s summary, which now prints each project
+check's result on a ``project check:`` line. ``make project-checks`` in that
+form ran again on the release run's build folder (4 threads, 14 minutes) and
+passed every check, and on a missing build folder it failed every check that
+reads the layout. CI on commit 889d5f9 passed in 11 min 13 s at 8 threads.
