@@ -75,3 +75,5 @@ release_droute,frozen RTL with register-keeping synthesis (136116 cells),detaile
 release_eco,frozen RTL with register-keeping synthesis (136116 cells),timing ECO in make signoff from a clean checkout of 19f3e9f,3.2,0.0,2.1,,,142031,57.52%,2 slew swaps (3 pins over 313.6 ps); 17 setup swaps on 7 endpoints; 35 hold swaps on 25 endpoints; no cell moved or added; 5 min 39 s at 8 threads; 3.9 GB
 release_signoff,frozen RTL with register-keeping synthesis (136116 cells),make signoff THREADS=8 SIGNOFF_JOBS=11 from a clean checkout of 19f3e9f and an empty build folder (release 1.0),2.5,0.0,2.1,,0,142031,20395,SIGNOFF PASS: 30 passed; setup +2.5 ps SS +85.3 TT +127.8 FF; hold +2.1 ps FF; worst slew 303.3 ps at SS; clock slew 30.50 ps at TT; port skew 34.5 ps; IR VDD 1.25% VSS 2.40%; power 112.9 mW; record within 2% of next_signoff_2; project checks and hand-off views passed; sign-off 60 min at 11 jobs; make 3 h 48 min
 ci_889d5f9,frozen RTL,.ci/run on a fresh clone with an empty HOME (commit 889d5f9),,,,,,,,passed in 11 min 13 s at 8 threads
+area_1_0,release 1.0 RTL (136116 cells),clock tree (make cts THREADS=8 on an empty build folder; flow of bb3c973),10.8,0.0,2.3,,,149752,57.36%,rebuilt for the area record; placement +9.4 ps as in the release run; cell area by kind in runs/area_1_0.rst
+xp_1_0,release 1.0 RTL mapped with every *xp* cell allowed (135127 cells),placement on its derived core 286.308 x 190.620 um (6 threads),-199.9,-2056.3,,,,141273,57.26%,global placement -342.1 ps with ideal clocks; worst path the even lane's slicer through xp-only cells that repair cannot size up

@@ -11,7 +11,7 @@ block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 
 ![Routed layout of release 1.0's final database (run `release_signoff`, flow of commit 19f3e9f; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
 
-**Release 1.0** (tag `v1.0`) is signed off. It rests on run `release_signoff`: one
+**Release 1.0** (commit 19f3e9f) is signed off. It rests on run `release_signoff`: one
 `make signoff` from a clean checkout of commit 19f3e9f and an empty build
 folder, on a machine of 48.3 GB with no swap file (record
 `runs/release_1_0.rst`). The sign-off command gave **SIGNOFF PASS** with 30
