@@ -129,6 +129,17 @@ two symbols, which fill the pipeline, are left out. Frame ends and their walks
 are included. The figure is printed only by runs in which all three ports are
 steady, and ``workload`` is the only such run.
 
+The workload's users each hold a few minislots. The throughput bench in
+``tests/unit/control`` (``upt_throughput_tb``, run by ``run.sh``) streams full
+symbols of 238 minislots split among 1, 2, 17 or 238 users, with both outputs
+always ready, and holds each to 1,390 cycles. With one user a symbol takes
+1,434 cycles, and 1,688 at a frame end, or 1,459 on average, because within a
+run the pilot pass takes three minislots in five cycles (design review R4) and
+the data pass cannot start before the run's update. This miss stands in
+``signoff/pending``. Two users take 1,260 cycles, 17 users 1,085 and 238 users
+1,172, all on release 1.0's RTL. ``run.sh`` exits with an error when any of its
+benches fails or gives no result.
+
 Runs
 ----
 
