@@ -542,3 +542,137 @@ row names the run record that shows the figures before and after the fix.
        1 h 02 min of routing against 1 h 26 min, leaving 4.5 GB. One batch
        is now the whole peak, and the router has no setting for its size.
      - run records "Router memory" and "Release 1.0"
+
+Area recovery review (release 1.1)
+----------------------------------
+
+The plan's section on area recovery for release 1.1 was reviewed by reading
+only, against the requirements and the plan, by a reviewer who had no part in
+it. Rows A1 to A13 are its findings. The plan was then fixed where the rows say
+so, before the RTL of release 1.1 was frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A symbol that one user holds whole takes 1,434 cycles, and 1,459 on
+       average over frames of six, against 1,390. The throughput table gave
+       1,240 for it and about 250 cycles for the walk, which takes about 624
+       with one user's 60 tap words rotated.
+     - high
+     - The miss is release 1.0's and comes from the three-back decision rule
+       of the specification (R4), which the area changes leave alone. The
+       plan's table now gives the built figures, and the miss stands in
+       ``signoff/pending`` with its figure. The area changes were judged by
+       not moving the 1, 2, 17 and 238 user figures.
+     - control unit tests (``upt_throughput_tb``, +users=1 fails), tracking
+       unit test (walk cycles)
+   * - A2
+     - The queue cuts were measured one at a time, and the cycle comparison of
+       the port handshakes covered only the tap, loop state and map changes.
+       A frame end of 238 users that all cross was not run.
+     - medium
+     - The frozen RTL with every change gives 1,458, 1,259, 1,084 and 1,176
+       cycles for 1, 2, 17 and 238 users and 1,245.5 on the workload, and the
+       testbench passes every run. A walk records at most 8 crossings (V6),
+       so the MAC port sees at most 8 walk records a frame. The buffer reads
+       return one cycle sooner by design, so the port handshakes are not
+       compared cycle by cycle for the whole RTL.
+     - testbench, control unit tests, ``record_backlog``
+   * - A3
+     - The shared write registers are not on their SRAMs' clock leaves, so the
+       SRAM clock lead no longer sets the hold margin at the write-data pins.
+       A register clocked 2.2 ps earlier than 1.0's pin register against its
+       SRAM misses hold at FF.
+     - medium
+     - Hold repair may buffer those pins. The clock report gives the hold
+       slack at every SRAM input and the SRAMs' lead over the registers that
+       drive them, and sign-off times hold at FF.
+     - clock report and sign-off hold at FF on the 1.1 layout (open)
+   * - A4
+     - The merge loop of each arbiter (first history register, forward select,
+       merge, first history register) had 51 ps at SS on release 1.0. Placing
+       the first history register at a macro's pin edge stretches that loop.
+     - medium
+     - The trial placement reports the merge paths. If they miss, the first
+       history registers are left to the placer, and the tap path's write end
+       is found from the tap macros' write-data pins instead.
+     - trial placement ``trial_1_1``
+   * - A5
+     - The plan's rule for finding read-word pin registers through select
+       logic would also take the sequencer's queues, which take the buffer
+       word through a select.
+     - medium
+     - Only registers whose names match the pin-register patterns
+       (``*address_q*``, ``*enable_q*``, ``*read_data_q*``, ``*word_q*``,
+       ``*arbiter.history1_data*``) are considered, and the plan says so. The
+       queues are placed freely.
+     - placement log (868 pin registers)
+   * - A6
+     - Bit i of a group shares a row only if the macros of a face-to-face pair
+       mirror each other about the vertical axis (R0 with MY, MX with R180).
+     - low
+     - The floorplan script sets every orientation: the symbol buffer MY, R0,
+       MY, R0, and the loop state MX and the taps R180, MX, R180, MX. MY only
+       mirrors x, and R180 flips y as MX does, so every group has one bit
+       order. The plan now says so.
+     - floorplan stage (``outline.txt``)
+   * - A7
+     - ``mac_ready`` has 941 − 520 − 30 = 391 ps for its gate and enable
+       fan-out, not the 530 ps that the plan gave both ready inputs.
+     - medium
+     - The timing budget gives each its own figure. The path was release
+       1.0's worst at sign-off (+2.5 ps).
+     - sign-off slack
+   * - A8
+     - The plan still fixed release 1.0's core and said later logic changes
+       are ECOs on the routed database.
+     - medium
+     - Release 1.1 is a new RTL freeze with its own outline, derived the same
+       way and stated in the plan and README. The 55,000 um2 goal joins the
+       locked 61,246 um2 one in the sign-off configuration.
+     - floorplan stage, sign-off goals
+   * - A9
+     - The mapping saving was estimated, not measured in its final form, and
+       the trial had no pass criterion.
+     - medium
+     - Every figure in the section is now from synthesis of the frozen RTL
+       with the final mapping. The trial passes with setup at SS within 5%
+       of the period (47 ps) after placement, global-route overflow no worse
+       than release 1.0's and SLVT under 28%.
+     - trial placement ``trial_1_1``
+   * - A10
+     - The counts did not add up: three cell counts for release 1.0, flop and
+       cell savings that do not match the itemized registers.
+     - low
+     - One table of measured netlists now gives cells, flops and area for
+       each step.
+     - plan
+   * - A11
+     - Stale statements: every pin registered with no logic between, 168 um of
+       stacked macros against a taller core, a neck of 35 and 105 um, 1.6
+       W/mm2, 850 ps for the write path, two read slacks.
+     - low
+     - Corrected in the plan at the RTL freeze.
+     - plan
+   * - A12
+     - The same power on a die 10% smaller raises the power density by about
+       11%, and the static drop was not checked again.
+     - low
+     - Sign-off's IR check runs on the 1.1 layout with the same bump model.
+     - sign-off ir (open)
+   * - A13
+     - The plan did not say whether the tap arbiter's third stage can hold
+       while the macro is read again, nor the slack of the even lane's
+       stage-5 tap, which now drives both lanes' equalizers.
+     - low
+     - The arbiter's stages advance every cycle and never hold, so the word
+       registered at the end of the third stage is always its own request's.
+       The lane tap's slack is read on the trial placement.
+     - testbench ``word_sharing``, trial placement ``trial_1_1``

@@ -75,22 +75,35 @@ macros free for the pilot pass, which reads a minislot's two words together.
      - data pass
      - turnaround
      - cycles
-   * - one user holds all 238 minislots
+   * - one user holds all 238 minislots, as planned
      - 238 + 30
      - 952
      - 20
      - 1,240
+   * - one user holds all 238 minislots, as built
+     - about 440
+     - 952
+     - 40
+     - 1,434
    * - many users
      - first run + 30
      - 952
      - 20
      - about 1,010
 
-The frame-end walk reads each run's state and rotates at most 60 tap words
-(238 minislots at four taps a word). It costs about 250 cycles once a frame,
-under 45 cycles per symbol for the shortest frame of six symbols, which fits in
-the margin above. The testbench measures the mean cycles per symbol on a
-sustained workload as ``symbol_cycles``.
+The plan took the pilot pass at one minislot a cycle. As built, a run passes at
+most three minislots in five cycles, because each minislot from the fourth on is
+decided against the narrowed sum of the minislot three back (design review R4),
+so a symbol that one user holds whole takes 1,434 cycles. The frame-end walk
+reads each run's state and rotates the tap words of every user whose offset
+crosses its threshold, at most 60 words for a user of 238 minislots. Without a
+rotation it adds about 254 cycles to a frame's last symbol, and with one user's
+60 words about 624. The control unit tests measure full symbols of 1, 2, 17 and
+238 users. On release 1.0's RTL they take 1,459, 1,260, 1,085 and 1,172 cycles
+a symbol over frames of six, so a stream of one-user symbols misses the budget
+by 5%, which stands in ``signoff/pending``. The testbench measures the mean
+cycles per symbol on its sustained workload as ``symbol_cycles``, which is
+1,245.
 
 Lane pipeline and the fine phase loop
 -------------------------------------
@@ -137,8 +150,10 @@ it, because SLVT may be at most 28% of all cells.
 The port budgets count from the mean clock arrival at the registers. Every
 output comes from a flop beside its pin and every input goes to a flop beside its
 pin, except ``dmp_ready`` and ``mac_ready``, which drive their output registers'
-load enables. These two have 941 − 380 − 30 = about 530 ps for one gate level and
-the enable fan-out to the output register and skid buffer.
+load enables. These have 941 − 380 − 30 = about 530 ps and 941 − 520 − 30 =
+about 390 ps for one gate level and the enable fan-out to the output register
+and skid buffer. The ``mac_ready`` path is the tighter one, and it set release
+1.0's worst setup slack at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +232,7 @@ at 3:2.
 The RTL came out much larger than that estimate. The floorplan script derives
 the outline from the netlist, at 56% after the scan swap and at 3:2, so the two
 macro groups no longer overlap along the flow, and the neck between them widens
-to about 105 um.
+to about 105 um in release 1.0 and 87 um in release 1.1.
 
 RTL freeze
 ~~~~~~~~~~
@@ -286,8 +301,9 @@ brought the first netlist down from 214,000 cells.
 
 The SRAM is 16.72 by 84 um with all its pins on one long edge, on M4. It is
 placed only in orientations that keep that edge vertical (R0, MY, MX, R180).
-Two rows of 84 um macros would need 168 um, more than the core's height, so the
-north and south groups are staggered along the data flow.
+Two rows of 84 um macros stacked in one column would leave only 20 to 30 um
+between them for the logic, so the north and south groups are staggered along
+the data flow.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +326,7 @@ north and south groups are staggered along the data flow.
      - below the symbol buffer, pins facing the sequencer
 
 The logic forms a band from the south-west (writer, sequencer, pilot
-correlator) through a neck of about 35 um between the two groups (lanes) to the
+correlator) through the neck between the two groups (lanes) to the
 north-east (tap updater, loop filter, output stage, record port). Pins follow
 the flow: the FFT input on the west edge below the symbol buffer, the demapper
 output on the east edge above the taps, the MAC port on the north edge east of
@@ -374,4 +390,356 @@ typical 0.7 V. The grid has M1 and M2 rails, M5 and M6 straps, and wide, dense
 M8 and M9 straps that are the block's supply pins. The SRAMs' M4 supply pins
 join M5 straps in a macro grid. The chip's bumps are taken as 16 um pads on a
 50 um grid, each feeding the M9 straps under it. The workload's power from the
-testbench replaces the estimate once the layout exists.
+testbench replaces the estimate once the layout exists. Release 1.0 drew
+112.9 mW at TT on the workload (an estimate, on the SRAMs' typical-only view),
+which is about 1.8 W/mm2 over its die and would be about 2.1 W/mm2 over release
+1.1's, so the static drop is checked again on the 1.1 layout.
+
+Area recovery for release 1.1
+-----------------------------
+
+Release 1.0 signed off on a die of 301.644 by 203.040 um (61,246 um2). Release
+1.1 keeps every result at the ports, the cycle budgets and every target of 1.0,
+and fits a die of at most 55,000 um2, about 10% smaller. The run record "Area of
+release 1.0" gives the breakdown that this section starts from.
+
+Budget
+~~~~~~
+
+The ten SRAMs take 13,343 um2 and the core margin is 2.16 um on each side. A die
+of 55,000 um2 at 3:2 is a core of about 281.8 by 187.9 um (52,950 um2). At the
+starting utilization of 56%, standard cells and taps may then take
+0.56 x 52,950 - 13,343 = 16,310 um2. Release 1.0's netlist takes 19,672 um2 at
+the floorplan, so about 3,360 um2 (17%) must go without cutting a function or
+narrowing any arithmetic.
+
+Scan flops are 38% of the cell area and the mapping uses only the kit's x1 and
+larger sizes, so the recovery works on those two.
+
+Changes
+~~~~~~~
+
+Each change was measured by synthesizing the RTL with it, with the flow's
+synthesis script, and letting the floorplan script derive the core. Flops count
+as the 0.3645 um2 scan flops they become. The flop counts below are exact. The
+area figures are those of the netlists in the table under Outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - change
+     - saving
+     - decision
+   * - map with the kit's small sizes (``*xp*``) where a larger size of the
+       same cell exists
+     - 2,041 um2 on release 1.0's RTL (2,387 with every ``*xp*`` cell)
+     - taken, with the cells that exist only in ``*xp*`` sizes barred (below)
+   * - one data register for each group of SRAMs
+     - 1,728 flops
+     - taken
+   * - the symbol buffer's read data taken by the sequencer in the cycle the
+       macro drives it
+     - 256 flops
+     - taken
+   * - the LMS update takes the tap from the lane's own pipeline, and the odd
+       lane uses the even lane's tap pipeline
+     - 320 flops
+     - taken
+   * - shallower sequencer and correlator queues where the throughput runs show
+       no cost
+     - 403 flops
+     - taken
+   * - CORDIC with two iterations a stage
+     - 394 flops
+     - left: each stage already uses its cycle
+   * - the lanes' complex multipliers shared with the pilot correlator
+     - about 2,200 um2
+     - left: the passes would run in sequence
+   * - configuration state (the 512 pilot polarity bits) in an SRAM
+     - 512 flops
+     - left: every SRAM word is in use
+   * - the SRAM address and enable pin registers
+     - 100 flops
+     - kept: they set each SRAM's clock lead and hold
+   * - the arbiter's write data in three slots instead of four stages
+     - 320 flops, less enables and a select
+     - left: about 35 um2 net
+   * - clock gates on the wide queues instead of enable multiplexers
+     - about 850 um2 of multiplexers
+     - left: several hundred gated branches for the tree to balance
+
+Mapping
+^^^^^^^
+
+The platform's stock setting bars the ``*xp*`` cells, to ease routing, so
+release 1.0 mapped every XOR to ``XOR2x2`` (0.160 um2, against 0.131 for
+``XOR2xp5``) and every NAND2 and NOR2 to x1 (0.087 um2, against 0.058 for
+``xp33``). ABC maps for delay under the 941 ps target with area recovery, so
+with the small sizes allowed it uses them wherever its delay model shows slack.
+On release 1.0's RTL this took the mapped netlist from 30,956 um2 to 28,569 um2
+with the SRAMs.
+
+That netlist, placed on its own derived outline (run ``xp_1_0``), was 199.9 ps
+short at SS after placement repair, on the even lane's slicer (``order_7`` to
+``weight_8``), against +9.4 ps for release 1.0. The path ran through
+``A2O1A1O1Ixp25``, ``AOI311xp33``, ``NOR4xp25`` and ``NAND5xp2``, which the kit
+makes in no larger size, so repair could only change their threshold flavour.
+Synthesis therefore bars every cell family that exists only in ``*xp*`` sizes
+(the complex AOI and OAI forms, ``NAND4``, ``NOR4``, ``NAND5``, ``NOR5``,
+``MAJI``, ``HA``) and the hold buffers, which ABC took as plain buffers. The
+small sizes of NAND2, NOR2, NAND3, NOR3, XOR2, XNOR2, INV, AOI21, OAI21, AOI22
+and OAI22 stay allowed, and repair can size each of them up. Repair itself
+still sizes from x1 up.
+
+SRAM data registers
+^^^^^^^^^^^^^^^^^^^
+
+Every wrapper registered every pin, and several of those registers held one
+value. Every tap wrapper's write-data register loaded the tap arbiter's merged
+word on the edge that also loads the arbiter's first history register, so five
+registers of 128 bits held one word. The loop state and map wrappers copied
+their arbiters' history words the same way, and the four symbol buffer wrappers
+all loaded the writer's word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - write data
+     - read data
+   * - taps (4 macros)
+     - the arbiter's first history register (``history1_data``) drives all four
+       macros
+     - the arbiter selects the macro with the third stage's address and
+       registers one word (``read_word_q``), which the fourth stage reads as
+       before
+   * - loop state, map
+     - the arbiter's first history register
+     - the wrapper's read register, as before
+   * - symbol buffer (4 macros)
+     - one register (``buffer_write_word_q``) for all four macros
+     - none: the sequencer's queues take the selected macro word in the cycle
+       that the macro drives it, and its read pipeline is one stage shorter
+
+Every wrapper keeps its chip enable, write enable and address registers beside
+the macro's pins. Against release 1.0 this takes out 1,984 data-pin registers
+(4 x 128 tap writes, 128 and 64 loop state and map writes, 3 x 128 buffer
+writes, 3 x 128 tap reads, 4 x 128 buffer reads), counting the two shared
+registers that replace eight.
+
+The arbiters and their clients see the same words on the same cycles as
+before, so the arbitration rules of the microarchitecture hold unchanged. The
+symbol buffer's reads return to the sequencer one cycle sooner. Its credits
+count one stage less in flight, and the buffer that the read select uses is the
+one that the passes own from the read until the last word is back. The
+testbench's 15 runs give the same results, and the port handshakes of the 12
+bench runs and 3 more with random stalls were compared cycle by cycle with
+release 1.0 for the tap, loop state and map changes alone, and matched.
+
+Timing. The new paths run from a macro's output (218 ps at typical, 240 ps with
+the 10% derate) through a select of two or four words into a register, and
+from one register over the write-data pins of up to four macros. On release
+1.0's placed database at SS the macro outputs reach their registers with 643 ps
+to spare, the tap words leave theirs for the arbiter with 232 ps, the symbol
+buffer's words reach the sequencer's queues with 452 ps after their register's
+clock-to-output, and the write-data registers reach the pins with 733 ps. The
+tap select moves ahead of its register, and the buffer's words now reach the
+queues straight from the macros, which leaves them about 300 ps. The write data
+leaves the first history register, which loads the merged word with 51 ps to
+spare as before, and reaches the pins over a longer wire with several hundred
+ps left. The clock tree still taps each SRAM's clock from the leaf of the
+wrapper's own pin registers. The shared data registers hang on other leaves,
+so the SRAM clock lead no longer sets their hold margin at the write-data pins.
+Hold repair may buffer those pins, and the clock report gives the hold slack at
+every SRAM input.
+
+Slice columns. The placement script takes as SRAM pin registers the registers
+whose names match ``*address_q*``, ``*enable_q*``, ``*read_data_q*``,
+``*word_q*`` and ``*arbiter.history1_data*``, which are the wrappers' control
+and read registers, the two shared words and the arbiters' first history
+registers. Each bit is placed in the row of its data pin, beside the pin edge of
+one macro of its group. The floorplan script sets every orientation (symbol
+buffer MY, R0, MY, R0, loop state MX, taps R180, MX, R180, MX), and MY only
+mirrors x while R180 flips y as MX does, so bit i of every macro of a group is
+in the same row. A pin register that takes a selected read word finds its pin
+through the select logic, at most three cells deep. The sequencer's queues
+match no pattern and are placed freely. The tap path now runs from the tap
+arbiter's read word register to its first history register, and the script
+finds both as the pin registers on the tap macros' read-data and write-data
+pins. Every register of the lanes and the tap path is still sliced, and a bus
+that talks to pin registers still spans those pins' rows. Release 1.0 sliced
+2,532 pin registers, and release 1.1 has 868 (100 control pin registers, the
+loop state and map read registers, the two shared words and the three
+arbiters' first history registers).
+
+Each arbiter's first history register closes a loop through the forward select
+and the merge, which had 51 ps at SS on release 1.0. Beside a pin edge it
+drags that loop there. If the trial placement shows those paths short, the
+first history registers are left to the placer, and the tap path's write end is
+found from the tap macros' write-data pins instead. The arbiters' stages advance
+every cycle and never hold, so the tap word registered at the end of the third
+stage is always that request's word.
+
+Lane taps
+^^^^^^^^^
+
+The even lane carried the minislot's tap twice through its eight stages, once
+for the equalizer (stages 1 to 5) and once in the tag for the LMS update, and
+the odd lane carried the same tap through its own equalizer pipeline. The even
+lane's tap pipeline now runs to stage 8 and gives the LMS update its tap, and
+the odd lane's equalizer takes the even lane's stage-5 tap. The lanes run in
+lockstep, with one enable for both clock gates and an assertion on their
+outputs. The LMS update then takes a zero tap for an excluded minislot, which it
+never writes, because none of its pairs take part. This saves 256 + 160 flops
+and adds 96.
+
+Queues
+^^^^^^
+
+Four queue depths were tried one at a time against the testbench and the
+throughput runs of ``tests/unit/control`` (full symbols of 1, 2, 17 and 238
+users, cycles a symbol).
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - depth
+     - flops
+     - cycles a symbol (1, 2, 17, 238 users)
+     - decision
+   * - release 1.0
+     -
+     -
+     - 1,459, 1,260, 1,085, 1,172
+     -
+   * - correlator input queue
+     - 2 to 1
+     - 112
+     - 1,458, 1,259, 1,084, 1,176
+     - taken
+   * - sequencer pilot minislots
+     - 5 to 4
+     - 99
+     - no change
+     - taken
+   * - sequencer pilot entries
+     - 4 to 3
+     - 58
+     - no change
+     - taken (2 gave 1,523 for one user)
+   * - sequencer pilot tap words
+     - 3 to 2
+     - 134
+     - no change
+     - taken
+   * - sequencer data samples
+     - 3 to 2
+     -
+     - lanes lose their gapless runs
+     - left
+   * - loop filter slots
+     - 12 to 10
+     -
+     - 1,380 at 238 users
+     - left
+   * - tap updater tap words, write queue
+     - 2 to 1
+     -
+     - a frame end of one user's 60 tap words walks in 862 and 980 cycles
+       against 624
+     - left
+
+Changes left
+^^^^^^^^^^^^
+
+CORDIC. On release 1.0's placed database every CORDIC iteration stage has only
+35 to 90 ps of slack at SS, because each is a 20-bit add steered by the sign of
+the last one. Two in one stage would miss by about 700 ps.
+
+Multiplier sharing. The lanes' four complex multipliers and the correlator's
+four serve the two passes, which overlap. With 238 one-minislot users the pilot
+pass runs ahead of the data pass in the buffer cycles that the data pass leaves
+free, and with both passes in sequence such a symbol takes about 1,470 cycles
+(design review R3). Sharing the multipliers would force the sequence.
+
+Configuration state. The polarities are read every minislot of the pilot pass.
+Every memory word is in use at the specification's sizes (two symbols of 2,048
+subcarriers, 512 users, 256 minislots of 16 channels, 256 map entries of each
+buffered symbol), so they stay in flops.
+
+Pipeline registers. On release 1.0's placed database the registers with more
+than 250 ps of slack on both sides are delay stages that keep one pipeline in
+step with another (the arbiters' write data, the correlator's operands and
+flags, the lanes' tags and taps, the loop filter's carried fields). The changes
+above remove the ones whose partner could move. The loop filter's update stages
+have 30 to 120 ps of slack and stay.
+
+Outline
+~~~~~~~
+
+The RTL with every change taken synthesizes to 134,768 cells with 17,869 flops,
+against 136,116 and 20,622. The floorplan script derives a core of 281.394 by
+187.920 um (52,880 um2) at 56% and 3:2 from it, which is a die of 285.714 by
+192.240 um, or 54,926 um2. This is 10.3% less than release 1.0, with 74 um2 of
+the 55,000 um2 goal to spare, so a later RTL change that adds more than about
+40 um2 of cells needs a saving beside it. The table separates the RTL changes
+from the mapping, each synthesized on its own. Area is the synthesized area
+with the SRAMs' Liberty area, before the scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - mapping
+     - cells
+     - flops
+     - area (um2)
+     - derived core (um)
+     - die (um2)
+   * - release 1.0
+     - release 1.0
+     - 136,116
+     - 20,622
+     - 30,955.8
+     - 296.946 x 198.180
+     - 61,006
+   * - release 1.0
+     - release 1.1
+     - 141,249
+     - 20,622
+     - 28,914.6
+     - 287.928 x 191.700
+     - 57,286
+   * - release 1.1
+     - release 1.0
+     - 129,872
+     - 17,869
+     - 29,860.4
+     - 290.790 x 194.400
+     - 58,644
+   * - release 1.1
+     - release 1.1
+     - 134,768
+     - 17,869
+     - 27,823.1
+     - 281.394 x 187.920
+     - 54,926
+
+Release 1.0's frozen outline (301.644 by 203.040 um) came from its 138,005-cell
+netlist at freeze, and its current RTL derives 61,006 um2. The small cells
+come with more of them, because ABC then splits logic into simpler gates. The
+flops fall by 2,753, of which 2,707 are the data registers of the changes and
+the rest their queues' pointers and counts.
+
+Same outline, same structure. The symbol buffer stays in the north-west as two
+face-to-face pairs, the loop state and taps in the south-east and the map in the
+south-west, and the pins keep their edges. The neck between the two macro
+groups narrows with the core.
+
+Risks. The same nets run in 10% less area, and the small cells are slower. The
+trial placement of this netlist on this outline (run ``trial_1_1``) passes with
+setup at SS within 5% of the period (47 ps) after placement, where release 1.0
+had +9.4 ps, global-route overflow no worse than release 1.0's, and SLVT under
+28% of the cells.
