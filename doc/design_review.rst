@@ -676,3 +676,16 @@ so, before the RTL of release 1.1 was frozen.
        registered at the end of the third stage is always its own request's.
        The lane tap's slack is read on the trial placement.
      - testbench ``word_sharing``, trial placement ``trial_1_1``
+   * - A14
+     - On the trial placement of release 1.1 the slice script put one bit of
+       the odd lane's weight register 190 um east of its column, and the path
+       into it read -536.7 ps at global placement. Where a column's x lies in
+       a gap between row segments (beside a macro), the search took each
+       farther free site as the best. Release 1.0's slice plan had the same
+       fault: 126 of its 3,388 lane and tap-path registers stood more than
+       30 um from their columns, up to 228 um.
+     - high
+     - The search keeps the nearest free site of each segment. Every lane and
+       tap-path register of release 1.1's plan stands within 9.2 um of its
+       column's x.
+     - trial placement ``trial_1_1``, slice plan (``slice_plan.csv``)

@@ -39,7 +39,7 @@ Hierarchy
    * - ``upt_memory_arbiter``
      - one per shared macro group: fixed priority, read-modify-write merging
    * - ``upt_sram_256x128``, ``upt_sram_256x64``
-     - the kit's ``fakeram_256x128`` and ``fakeram_256x64`` with registers on every pin
+     - the kit's ``fakeram_256x128`` and ``fakeram_256x64`` with registers on the control pins and, where set, on the read data
    * - ``upt_clock_gate``
      - the kit's ``ICGx1_ASAP7_75t_R``
 
@@ -75,6 +75,37 @@ has been taken (``lms_idle``) and the walk, if any, has ended (``walk_done``),
 so the next symbol's pilot pass reads the updated taps and the writer never
 overwrites a map half that the walk still reads. Every other macro sits behind
 one ``upt_memory_arbiter``.
+
+Each wrapper registers its macro's chip enable, write enable and address. The
+data registers are shared by every macro of a group that would otherwise load
+the same word, and the symbol buffer's read words go straight into the
+sequencer's queues. The placement script puts every register on a data pin in
+the row of that pin, beside one macro of its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - holds
+   * - ``buffer_write_word_q`` in ``upt``
+     - 128
+     - the writer's word, for all four buffer macros
+   * - ``history1_data`` in each arbiter
+     - 128 or 64
+     - the merged word of stage 4, written by the group's macros
+   * - ``read_word_q`` in ``tap_arbiter``
+     - 128
+     - the word of the tap macro named by the stage 3 address
+   * - ``read_data_q`` in ``loop_state`` and ``minislot_map``
+     - 128, 64
+     - the macro's word
+
+A buffer read issued in cycle t reaches the macro pins in t+1, and the macro
+drives the word in t+2, when the sequencer's queue takes it. The word is
+selected by ``read_buffer`` of cycle t+2, which is still the buffer that was
+read, because the passes release a buffer only after every read of it has
+returned.
 
 Memory client ports
 ~~~~~~~~~~~~~~~~~~~
@@ -112,6 +143,8 @@ its word, which includes every write taken before it from any client, so a clien
 never needs the other parts. A read returns the word with every write taken before
 it. Each request runs down a four-stage pipeline: the macro read goes out in the
 first stage, and the fourth merges the masked parts and writes the word back.
+The macro's word is registered at the end of the third stage. The merged word
+goes into ``history1_data``, which drives the macros' write data in the next cycle.
 The last two merged writes are forwarded into a request whose word they hit,
 because they reached the macro after that request's read. A request is refused
 while the third stage holds a write, so a write costs two macro slots. A read's
@@ -197,7 +230,13 @@ next to the lane. The other inputs are registered inside the lane.
    * - ``in_tap``
      - in
      - 32
-     - w of the minislot, Q2.14
+     - w of the minislot, Q2.14, for a lane with its own tap pipeline
+       (``OWN_TAP``, the even lane)
+   * - ``shared_tap``
+     - in
+     - 32
+     - w at stage 5 from the other lane, for a lane without its own tap
+       pipeline (the odd lane)
    * - ``in_kind``
      - in
      - 2
@@ -230,6 +269,11 @@ next to the lane. The other inputs are registered inside the lane.
      - out
      - 32, 32
      - e and u for the LMS update
+   * - ``equalizer_tap``, ``out_tap``
+     - out
+     - 32, 32
+     - w at stage 5 for the other lane, and w with the results for the LMS
+       update (0 for an excluded minislot, and from the even lane only)
    * - ``out_lms``
      - out
      - 1
@@ -280,7 +324,9 @@ macros, and the minislot's tap once per minislot, ahead of need. Each lane gets 
 subcarrier a cycle. Lane results leave in pairs, one beat a cycle, to the output
 stage. The tap updater sums e·conj(u) over each minislot's data subcarriers and
 writes w − Δ as a masked write to the tap word, using the tap value that the lanes
-used, carried with the minislot.
+used, which the even lane's tap pipeline gives with the results. A minislot with
+no data subcarrier in the update (an excluded one among them) keeps its tap and
+is not written.
 
 Frame-end walk
 --------------

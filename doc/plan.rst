@@ -181,19 +181,26 @@ and skid buffer. The ``mac_ready`` path is the tighter one, and it set release
 
 The kit's SRAM Liberty has a typical view only, so sign-off derates it by 10%.
 Its clock-to-output is 218 ps, and setup and hold are 50 ps. Each macro has
-registers on all its pins with no logic between. A pin register's
-clock-to-output at FF is about 45 ps, short of the 63 ps that hold needs, so each
-SRAM's clock pin is tapped from the tree ahead of its pin registers. We
-planned about 50 ps, which leaves about 850 ps for the write path.
+registers on its control pins (chip enable, write enable, address) with no
+logic between. Its write data comes from one register for its group, and its
+read data goes to a register of its own (loop state, map), through a select to
+one register for the group (taps), or through a select straight into the
+sequencer's queues (symbol buffer). A control pin register's clock-to-output at
+FF is about 45 ps, short of the 63 ps that hold needs, so each SRAM's clock pin
+is tapped from the tree ahead of its control pin registers. We planned about
+50 ps of lead, which leaves about 941 − 30 − 50 − 50 = 810 ps for a register's
+path to the SRAM inputs.
 
-The layout gives less lead than planned, and it is enough. On the closure
-pass's final database the clock report (extracted parasitics) puts the SRAMs
+The layout of release 1.0, with registers on every pin, gave less lead than
+planned, and it was enough. On its closure pass's final database the clock report (extracted parasitics) puts the SRAMs
 3.7 to 30.0 ps ahead of the mean of their pin registers at SS and 8.3 ps
 behind to 13.9 ps ahead at FF, with ``taps[2]`` and ``taps[3]`` the latest.
 Timed one corner at a time on sign-off's parasitics, every SRAM input holds at
 FF by 2.2 ps at worst (``taps[2]``) with no hold buffer on any SRAM input, the
-inputs' setup leaves 491 ps at SS, and the read data leaves 603 ps at SS. All
-of these rest on the SRAMs' typical-only view and are estimates.
+inputs' setup leaves 491 ps at SS, and the read data leaves 603 ps at SS on the
+extracted parasitics (643 ps on the placed database). All of these rest on the
+SRAMs' typical-only view and are estimates. The area recovery section gives
+release 1.1's paths.
 
 Memories
 --------
@@ -237,10 +244,15 @@ to about 105 um in release 1.0 and 87 um in release 1.1.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that pipelined the correlator, the CORDIC, the
-lanes, the loop filter and the sequencer for the 941 ps period (0289303), with
-two lanes (L = 2). Its synthesized netlist has 138,005 cells, and the outline
-that 56% at 3:2 gives for it is fixed from here on:
+Release 1.0's RTL was frozen at the commit that pipelined the correlator, the
+CORDIC, the lanes, the loop filter and the sequencer for the 941 ps period
+(0289303), with two lanes (L = 2). Its synthesized netlist had 138,005 cells,
+and the outline that 56% at 3:2 gave for it was fixed for release 1.0.
+
+Release 1.1 is a new RTL freeze, after the area recovery below. Its RTL
+(commit in the README) synthesizes to 134,746 cells, and the outline that 56%
+at 3:2 gives for it is fixed for release 1.1 and never grows. It is also the
+outline that the sign-off configuration holds to 55,000 um2.
 
 .. list-table::
    :header-rows: 1
@@ -249,49 +261,70 @@ that 56% at 3:2 gives for it is fixed from here on:
      - width (um)
      - height (um)
      - area (um2)
-   * - core
+   * - release 1.0 core
      - 297.324
      - 198.720
      - 59,084
-   * - die
+   * - release 1.0 die
      - 301.644
      - 203.040
      - 61,246
+   * - release 1.1 core
+     - 281.610
+     - 187.920
+     - 52,920
+   * - release 1.1 die
+     - 285.930
+     - 192.240
+     - 54,967
 
-The core margin is 2.16 um on every side. Later changes to the logic are ECOs
-on the routed database. The floorplan script takes this core as a setting, and
-stops where a netlist would need more than it at the starting utilization.
+The core margin is 2.16 um on every side. Later changes to a release's logic
+are ECOs on its routed database. The floorplan script takes the core as a
+setting, and stops where a netlist would need more than it at the starting
+utilization.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - planned cells
-     - synthesized cells
+     - release 1.0 cells
+     - release 1.1 cells
    * - lanes (2)
      - 15,000
      - 28,100
+     - 28,756
    * - pilot correlator and angle extractor
      - 9,500
      - 39,700
+     - 41,645
    * - loop filter
      - 3,000
      - 11,000
+     - 11,281
    * - tap updater
      - 6,000
      - 18,400
+     - 18,918
    * - writer and sequencer
      - 3,000
      - 17,000
+     - 15,635
    * - configuration decoder, output stage, record port, arbiters
      - 5,000
      - 20,800
+     - 18,075
    * - SRAM wrappers (pin registers)
      - 4,000
      - 5,100
+     - 624
    * - total
      - 45,500 before repair
      - 136,417 after flattening (138,005 at RTL freeze)
+     - 134,934 before flattening, 134,746 after
+
+Release 1.1 has more cells in most units for less area, because the small
+sizes let ABC map into simpler gates.
 
 The pilot correlator is the largest departure: one minislot a cycle needs four
 complex products (the minislot coefficient, two pilots and the slope product),
@@ -490,7 +523,10 @@ Synthesis therefore bars every cell family that exists only in ``*xp*`` sizes
 ``MAJI``, ``HA``) and the hold buffers, which ABC took as plain buffers. The
 small sizes of NAND2, NOR2, NAND3, NOR3, XOR2, XNOR2, INV, AOI21, OAI21, AOI22
 and OAI22 stay allowed, and repair can size each of them up. Repair itself
-still sizes from x1 up.
+still sizes from x1 up. The lanes' slicers are mapped with the x1 and larger
+sizes only, because their decision and weight logic, about 30 gates deep,
+stayed 88 ps short after placement repair in small sizes (run record "Area
+recovery for release 1.1"). They cost 41 um2 of die.
 
 SRAM data registers
 ^^^^^^^^^^^^^^^^^^^
@@ -679,12 +715,12 @@ have 30 to 120 ps of slack and stay.
 Outline
 ~~~~~~~
 
-The RTL with every change taken synthesizes to 134,768 cells with 17,869 flops,
-against 136,116 and 20,622. The floorplan script derives a core of 281.394 by
-187.920 um (52,880 um2) at 56% and 3:2 from it, which is a die of 285.714 by
-192.240 um, or 54,926 um2. This is 10.3% less than release 1.0, with 74 um2 of
+The RTL with every change taken synthesizes to 134,746 cells with 17,869 flops,
+against 136,116 and 20,622. The floorplan script derives a core of 281.610 by
+187.920 um (52,920 um2) at 56% and 3:2 from it, which is a die of 285.930 by
+192.240 um, or 54,967 um2. This is 10.3% less than release 1.0, with 33 um2 of
 the 55,000 um2 goal to spare, so a later RTL change that adds more than about
-40 um2 of cells needs a saving beside it. The table separates the RTL changes
+18 um2 of cells needs a saving beside it. The table separates the RTL changes
 from the mapping, each synthesized on its own. Area is the synthesized area
 with the SRAMs' Liberty area, before the scan swap.
 
@@ -721,11 +757,11 @@ with the SRAMs' Liberty area, before the scan swap.
      - 58,644
    * - release 1.1
      - release 1.1
-     - 134,768
+     - 134,746
      - 17,869
-     - 27,823.1
-     - 281.394 x 187.920
-     - 54,926
+     - 27,843.8
+     - 281.610 x 187.920
+     - 54,967
 
 Release 1.0's frozen outline (301.644 by 203.040 um) came from its 138,005-cell
 netlist at freeze, and its current RTL derives 61,006 um2. The small cells

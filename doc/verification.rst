@@ -137,8 +137,12 @@ always ready, and holds each to 1,390 cycles. With one user a symbol takes
 run the pilot pass takes three minislots in five cycles (design review R4) and
 the data pass cannot start before the run's update. This miss stands in
 ``signoff/pending``. Two users take 1,260 cycles, 17 users 1,085 and 238 users
-1,172, all on release 1.0's RTL. ``run.sh`` exits with an error when any of its
-benches fails or gives no result.
+1,172, all on release 1.0's RTL, and 1,458, 1,259, 1,084 and 1,176 on release
+1.1's. ``run.sh`` exits with an error when any of its benches fails or gives no
+result. Its pilot tap bench (``pilot_tap_tb``) checks the tap that each pilot
+carries but not the samples, and it passed with the symbol buffer's words one
+cycle late, so the buffer's read timing rests on the testbench's bit-exact
+results.
 
 Runs
 ----
@@ -239,9 +243,23 @@ top would count as well, except at a release, but the unit tests in
 catches therefore still counts as a survivor, and so does one that no proof
 settles within about a minute, however good the reason.
 
-The current draw is from the function checks on the RTL of commit 4b59c0a,
-in which the readback record and the map write mask no longer store their
-constant fields. ``rtl/`` has not changed since. The command was
+Release 1.1's RTL was drawn again with
+``signoff run signoff/upt.toml --only lock,design,bench,coverage,mutants -j 3``
+(404 s in the mutants check). It catches 30 of 30 in all modules (bar 26) and
+18 of 20 in the control logic (bar 14), with 2 proved equivalent, 1 set aside
+and 20 set aside by rule and redrawn. Coverage is 99.7% of lines and 99.3% of
+branches. The survivors are 99 and 104 at the same sites as before (now lines
+514 and 697). Mutant 6 of the earlier draw is caught now, because
+``map_arbiter.history1_data`` drives the map macro's write data in release
+1.1. The tap word queue of the pilot pass is two entries deep in release 1.1,
+so in the argument for mutant 99 below an empty queue's head holds word n − 2
+once n ≥ 2 words have arrived, and only the first two words can meet a stale
+tag. The probe runs described below were made on release 1.0's RTL and were
+not repeated on release 1.1's.
+
+The draw of release 1.0 was from the function checks on the RTL of commit
+4b59c0a, in which the readback record and the map write mask no longer store
+their constant fields. The command was
 ``signoff run signoff/upt.toml --only lock,design,bench,coverage,mutants -j 4``,
 which took 8 minutes (476 s in the mutants check).
 
@@ -264,7 +282,7 @@ which took 8 minutes (476 s in the mutants check).
      - none
      - 99, 104
 
-The run repeats the earlier draw on this RTL exactly, and the three survivors
+For release 1.0 the run repeated the earlier draw exactly, and the three survivors
 are also those of the draw before that change. We looked for a stimulus or a
 check at the ports that catches any of them and found none, so all three stay
 listed. The search used the mutated RTL that sign-off builds, with one

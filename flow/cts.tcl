@@ -98,11 +98,17 @@ proc pin_registers {sram} {
 # that it needs at FF and the read data the same time back.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set tap_report [open $out/sram_taps.txt w]
+# Only the wrapper's own pin registers on the control pins count here. The data
+# registers that several macros share reach the pins over longer wires, which
+# gives their hold the margin without the lead.
 set index 0
 foreach sram $srams {
     set leaves {}
+    set wrapper [string range [$sram getName] 0 end-[string length [lindex [split [$sram getName] .] end]]]
     foreach register [pin_registers $sram] {
-        dict incr leaves [[$register findITerm CLK] getNet]
+        if {[string first $wrapper [$register getName]] == 0} {
+            dict incr leaves [[$register findITerm CLK] getNet]
+        }
     }
     if {![dict size $leaves]} {
         error "cts: no pin registers found for [$sram getName]"

@@ -21,7 +21,49 @@ proc matches_any {name patterns} {
 }
 
 # the SRAM pin behind a register, through at most two buffers or inverters
+# A register that takes the word selected among several macros finds its pin
+# through that select logic instead, which is at most three cells deep.
 proc sram_pin_of {inst} {
+    set pin [sram_pin_through_buffers $inst]
+    if {$pin eq ""} {
+        set pin [sram_read_pin_through_logic $inst]
+    }
+    return $pin
+}
+
+proc sram_read_pin_through_logic {inst} {
+    set level [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $level {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} {
+                    continue
+                }
+                set driver [$other getInst]
+                set master [$driver getMaster]
+                if {[$master isBlock]} {
+                    return $other
+                }
+                if {[$master isSequential]} {
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getSigType] eq "SIGNAL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+    return {}
+}
+
+proc sram_pin_through_buffers {inst} {
     foreach iterm [list [$inst findITerm QN] [$inst findITerm D]] {
         set net [$iterm getNet]
         for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
@@ -333,13 +375,17 @@ proc path_cone {starts direction} {
 set reads {}
 set writes {}
 dict for {inst column} $sliced {
-    if {[string match $::env(SLICE_PATH_MACROS) [lindex $column 0]]} {
-        if {[string match *read_data_q* [$inst getName]]} {
+    lassign $column macro side edge pin
+    if {[string match $::env(SLICE_PATH_MACROS) $macro]} {
+        if {[string match rd_out* $pin]} {
             lappend reads $inst
-        } elseif {[string match *write_data_q* [$inst getName]]} {
+        } elseif {[string match wd_in* $pin]} {
             lappend writes $inst
         }
     }
+}
+if {![llength $reads] || ![llength $writes]} {
+    error "slice: no read-data or write-data pin registers of $::env(SLICE_PATH_MACROS)"
 }
 set from_reads [path_cone $reads forward]
 set to_writes [path_cone $writes backward]
@@ -408,7 +454,8 @@ proc place_at_x {inst y x} {
         lassign $segment x_min x_max orient site
         set step [$site getWidth]
         set start [expr {$x_min + (max($x_min, min($x, $x_max - $width)) - $x_min) / $step * $step}]
-        for {set distance 0} {$distance <= $x_max - $x_min} {incr distance $step} {
+        set found 0
+        for {set distance 0} {!$found && $distance <= $x_max - $x_min} {incr distance $step} {
             if {$best ne "" && $distance >= [lindex $best 0]} {
                 break
             }
@@ -423,8 +470,12 @@ proc place_at_x {inst y x} {
                         break
                     }
                 }
+                # Where x lies beyond this segment, later candidates only get further.
                 if {$free} {
-                    set best [list [expr {abs($candidate - $x)}] $candidate $orient]
+                    set found 1
+                    if {$best eq "" || abs($candidate - $x) < [lindex $best 0]} {
+                        set best [list [expr {abs($candidate - $x)}] $candidate $orient]
+                    }
                     break
                 }
             }

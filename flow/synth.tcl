@@ -66,6 +66,16 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $handle "set_load $::env(ABC_LOAD_FF)"
 close $handle
+# The lanes' slice stage (the slicer's weight and the phase detector's rows)
+# runs 30 gates deep. Mapped with the small sizes it stayed 88 ps short after
+# placement repair, so the modules named in SYNTH_FULL_SIZE_MODULES are mapped
+# first, with the x1 and larger sizes only. The second call maps the rest.
+set full_size_args $dont_use_args
+lappend full_size_args -dont_use *xp*_ASAP7*
+if {[llength $::env(SYNTH_FULL_SIZE_MODULES)]} {
+    abc -D $::env(CLOCK_PERIOD_PS) -constr $constraints {*}$mapping_args {*}$full_size_args \
+        {*}$::env(SYNTH_FULL_SIZE_MODULES)
+}
 abc -D $::env(CLOCK_PERIOD_PS) -constr $constraints {*}$mapping_args {*}$dont_use_args
 setundef -zero
 opt_clean -purge

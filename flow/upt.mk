@@ -31,8 +31,20 @@ export CLOCK_PERIOD_PS := 941
 # synthesis
 # DFFHQx4 and the other plain flops without a scan twin are barred, so that every
 # register maps to DFFHQN and can be swapped for SDFH.
-export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* \
-  DFFL* DFFASR* DHL* DLL*
+# The kit's small drive strengths (*xp*) are allowed where a larger size of the
+# same cell exists, so that repair can size them up on a critical path. Cells
+# made only in *xp* sizes (the complex AOI and OAI forms, NAND4, MAJI and more)
+# stay barred: on release 1.0's RTL they left the lanes' slicer 200 ps short after
+# placement, with nothing to size them to. ABC also took the hold buffers (HB*)
+# as plain buffers, so those stay barred here.
+export SYNTH_DONT_USE := *x1p*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx3* \
+  DFFL* DFFASR* DHL* DLL* HB* \
+  A2O1A1I* A2O1A1O1I* O2A1O1I* MAJI* HAxp* NAND4xp* NAND5xp* NOR4xp* NOR5xp* \
+  AOI222xp* AOI31xp* AOI311xp* AOI32xp* AOI321xp* AOI322xp* AOI33xp* AOI331xp* AOI332xp* AOI333xp* \
+  OAI211xp* OAI221xp* OAI222xp* OAI31xp* OAI311xp* OAI32xp* OAI321xp* OAI322xp* OAI33xp* OAI331xp* \
+  OAI332xp* OAI333xp*
+# The lanes' slicers are mapped with the x1 and larger sizes only (flow/synth.tcl).
+export SYNTH_FULL_SIZE_MODULES := upt_slicer*
 export ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
 export ABC_LOAD_FF := 3.9
 export TIE_LOW := TIELOx1_ASAP7_75t_L L
@@ -45,8 +57,8 @@ export CORE_UTILIZATION := 0.56
 export CORE_ASPECT := 1.5
 export CORE_MARGIN_UM := 2.16
 # outline at RTL freeze (56% at 3:2 for the frozen netlist)
-export CORE_WIDTH_UM := 297.324
-export CORE_HEIGHT_UM := 198.720
+export CORE_WIDTH_UM := 281.610
+export CORE_HEIGHT_UM := 187.920
 export MACRO_EDGE_GAP_UM := 2
 export PIN_CHANNEL_UM := 10
 export MACRO_HALO_UM := 1
@@ -80,8 +92,8 @@ export PLACE_DENSITY_HEADROOM := 0.10
 # only, not of the SDC). After routing, nets of 71 to 165 loads on M2 and M3
 # broke the 320 ps slew limit with under 120 um of wire.
 export MAX_FANOUT := 40
-export SLICE_PIN_REGISTERS := *address_q* *write_data_q* *read_data_q* \
-  *enable_q*
+export SLICE_PIN_REGISTERS := *address_q* *enable_q* *read_data_q* *word_q* \
+  *arbiter.history1_data*
 # Every register of both lanes is sliced, and of the tap updater and the data
 # pass's tap queue those between the tap memories' read data and their write data.
 # That path runs through the lanes (the LMS update) and the tap arbiter. Each

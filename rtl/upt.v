@@ -68,7 +68,8 @@ module upt (
   wire [7:0]   sequencer_buffer_address;
   wire         write_buffer;
   wire         read_buffer;
-  wire [127:0] buffer_read_data [0:3];
+  wire [127:0] buffer_macro_data [0:3];
+  reg  [127:0] buffer_write_word_q;
 
   // Writer to sequencer and decoder
   wire        write_buffer_free;
@@ -255,8 +256,8 @@ module upt (
     .read_buffer           (read_buffer),
     .buffer_enable         (sequencer_buffer_enable),
     .buffer_address        (sequencer_buffer_address),
-    .buffer_read_data_even (read_buffer ? buffer_read_data[2] : buffer_read_data[0]),
-    .buffer_read_data_odd  (read_buffer ? buffer_read_data[3] : buffer_read_data[1]),
+    .buffer_read_data_even (read_buffer ? buffer_macro_data[2] : buffer_macro_data[0]),
+    .buffer_read_data_odd  (read_buffer ? buffer_macro_data[3] : buffer_macro_data[1]),
     .map_req_valid         (map_req_valid[1]),
     .map_req_ready         (map_req_ready[1]),
     .map_req_address       (map_req_address[8 +: 8]),
@@ -344,7 +345,7 @@ module upt (
   wire [31:0] rotate_tap;
   wire [31:0] rotate_product;
 
-  upt_pilot_correlator correlator (
+  upt_pilot_correlator #(.QUEUE_DEPTH(1)) correlator (
     .clk               (clk),
     .reset             (reset),
     .min_phase_energy  (min_phase_energy),
@@ -415,10 +416,12 @@ module upt (
   );
 
   // Lanes
-  // Lane 0 carries the minislot's tag, lane 1 runs in lockstep beside it.
-  localparam TAG_WIDTH = 55;
+  // Lane 0 carries the minislot's tag and tap, and lane 1 runs in lockstep beside it
+  // with lane 0's tap. The LMS update takes the tap from lane 0's pipeline. That tap
+  // is zero for an excluded minislot, whose pairs never take part in the update.
+  localparam TAG_WIDTH = 23;
 
-  wire [TAG_WIDTH-1:0] lane_tag = {lane_minislot_end, lane_minislot, lane_tap, lane_last, lane_order, lane_user};
+  wire [TAG_WIDTH-1:0] lane_tag = {lane_minislot_end, lane_minislot, lane_last, lane_order, lane_user};
   wire [LANES-1:0]     lane_clock;
   wire [LANES-1:0]     lane_busy;
   wire [LANES-1:0]     lane_out_valid;
@@ -428,6 +431,8 @@ module upt (
   wire [31:0]          lane_out_error [0:LANES-1];
   wire [31:0]          lane_out_rotated [0:LANES-1];
   wire [LANES-1:0]     lane_out_lms;
+  wire [31:0]          out_tap;
+  wire [31:0]          lane_equalizer_tap;
   // verilator lint_off UNUSEDSIGNAL
   wire                 odd_lane_tag;
   // verilator lint_on UNUSEDSIGNAL
@@ -453,6 +458,7 @@ module upt (
     .in_step      (lane_step),
     .in_sample    (lane_sample_even),
     .in_tap       (lane_tap),
+    .shared_tap   (32'd0),
     .in_kind      (lane_kind_even),
     .in_order     (lane_order),
     .fine_shift   (fine_shift),
@@ -463,11 +469,13 @@ module upt (
     .out_weight   (lane_out_weight[0]),
     .out_error    (lane_out_error[0]),
     .out_rotated  (lane_out_rotated[0]),
+    .equalizer_tap (lane_equalizer_tap),
+    .out_tap      (out_tap),
     .out_lms      (lane_out_lms[0]),
     .busy         (lane_busy[0])
   );
 
-  upt_lane #(.TAG_WIDTH(1)) lane_odd (
+  upt_lane #(.TAG_WIDTH(1), .OWN_TAP(0)) lane_odd (
     .clk          (lane_clock[1]),
     .reset        (reset),
     .in_valid     (lane_valid),
@@ -475,7 +483,8 @@ module upt (
     .in_seed      (lane_seed_odd),
     .in_step      (lane_step),
     .in_sample    (lane_sample_odd),
-    .in_tap       (lane_tap),
+    .in_tap       (32'd0),
+    .shared_tap   (lane_equalizer_tap),
     .in_kind      (lane_kind_odd),
     .in_order     (lane_order),
     .fine_shift   (fine_shift),
@@ -486,6 +495,10 @@ module upt (
     .out_weight   (lane_out_weight[1]),
     .out_error    (lane_out_error[1]),
     .out_rotated  (lane_out_rotated[1]),
+    // verilator lint_off PINCONNECTEMPTY
+    .equalizer_tap (),
+    .out_tap      (),
+    // verilator lint_on PINCONNECTEMPTY
     .out_lms      (lane_out_lms[1]),
     .busy         (lane_busy[1])
   );
@@ -495,9 +508,8 @@ module upt (
   wire [8:0]  out_user = lane_out_tag[8:0];
   wire [3:0]  out_order = lane_out_tag[12:9];
   wire        out_last = lane_out_tag[13];
-  wire [31:0] out_tap = lane_out_tag[45:14];
-  wire [7:0]  out_minislot = lane_out_tag[53:46];
-  wire        out_minislot_end = lane_out_tag[54];
+  wire [7:0]  out_minislot = lane_out_tag[21:14];
+  wire        out_minislot_end = lane_out_tag[22];
 
   // Tap updater
   wire        lms_clock;
@@ -614,17 +626,22 @@ module upt (
       wire writer_hit = (write_buffer == m[1]) & writer_buffer_enable[m % 2];
       wire sequencer_hit = (read_buffer == m[1]) & sequencer_buffer_enable[m % 2];
 
-      upt_sram_256x128 sram (
+      upt_sram_256x128 #(.READ_REGISTER(0)) sram (
         .clk        (clk),
         .reset      (reset),
         .enable     (writer_hit | sequencer_hit),
         .write      (writer_hit),
         .address    (writer_hit ? writer_buffer_address : sequencer_buffer_address),
-        .write_data (writer_buffer_data),
-        .read_data  (buffer_read_data[m])
+        .write_data (buffer_write_word_q),
+        .read_data  (buffer_macro_data[m])
       );
     end
   endgenerate
+
+  // Buffer write data, one register for the four macros
+  always @(posedge clk) begin
+    buffer_write_word_q <= writer_buffer_data;
+  end
 
   // Loop state
   wire         state_mem_enable;
@@ -740,7 +757,7 @@ module upt (
 
   generate
     for (m = 0; m < 4; m = m + 1) begin : taps
-      upt_sram_256x128 sram (
+      upt_sram_256x128 #(.READ_REGISTER(0)) sram (
         .clk        (clk),
         .reset      (reset),
         .enable     (tap_mem_enable[m]),

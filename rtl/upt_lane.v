@@ -7,7 +7,8 @@
 // subcarriers drive a phase detector whose scaled output is added to f, so
 // the decision on the lane's subcarrier n corrects subcarrier n + 10.
 module upt_lane #(
-    parameter TAG_WIDTH = 8
+    parameter TAG_WIDTH = 8,
+    parameter OWN_TAP = 1
 ) (
     input  wire                 clk,
     input  wire                 reset,
@@ -16,7 +17,11 @@ module upt_lane #(
     input  wire [21:0]          in_seed,
     input  wire [21:0]          in_step,
     input  wire [31:0]          in_sample,
+    // A lane reads in_tap or shared_tap, as OWN_TAP says.
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [31:0]          in_tap,
+    input  wire [31:0]          shared_tap,
+    // verilator lint_on UNUSEDSIGNAL
     input  wire [1:0]           in_kind,
     input  wire [3:0]           in_order,
     input  wire [4:0]           fine_shift,
@@ -27,6 +32,8 @@ module upt_lane #(
     output wire [5:0]           out_weight,
     output wire [31:0]          out_error,
     output wire [31:0]          out_rotated,
+    output wire [31:0]          equalizer_tap,
+    output wire [31:0]          out_tap,
     output wire                 out_lms,
     output wire                 busy
 );
@@ -37,11 +44,6 @@ module upt_lane #(
     reg [31:0]          sample_1;
     reg [31:0]          sample_2;
     reg [31:0]          sample_3;
-    reg [31:0]          tap_1;
-    reg [31:0]          tap_2;
-    reg [31:0]          tap_3;
-    reg [31:0]          tap_4;
-    reg [31:0]          tap_5;
     reg [3:0]           order_1;
     reg [3:0]           order_2;
     reg [3:0]           order_3;
@@ -100,10 +102,8 @@ module upt_lane #(
         end
     end
 
-    // An excluded minislot is equalized with a zero tap, which gives y = 0 exactly.
     always @(posedge clk) begin
         sample_1 <= in_sample;
-        tap_1 <= excluded ? 32'd0 : in_tap;
         order_1 <= data ? order : 4'd0;
         tag_1 <= in_tag;
     end
@@ -136,6 +136,44 @@ module upt_lane #(
         .product (rotated_5)
     );
 
+    // Minislot tap
+    // A lane without its own tap takes stage 5 of the tap pipeline of the lane beside
+    // it, which runs in lockstep and carries the same minislot tap.
+    wire [31:0] tap_5;
+
+    generate
+        if (OWN_TAP) begin : own_tap
+            reg [31:0] tap_1;
+            reg [31:0] tap_2;
+            reg [31:0] tap_3;
+            reg [31:0] tap_4;
+            reg [31:0] tap_stage_5;
+            reg [31:0] tap_6;
+            reg [31:0] tap_7;
+            reg [31:0] tap_8;
+
+            // An excluded minislot is equalized with a zero tap, which gives y = 0 exactly.
+            always @(posedge clk) begin
+                tap_1 <= excluded ? 32'd0 : in_tap;
+                tap_2 <= tap_1;
+                tap_3 <= tap_2;
+                tap_4 <= tap_3;
+                tap_stage_5 <= tap_4;
+                tap_6 <= tap_stage_5;
+                tap_7 <= tap_6;
+                tap_8 <= tap_7;
+            end
+
+            assign tap_5 = tap_stage_5;
+            assign out_tap = tap_8;
+        end else begin : borrowed_tap
+            assign tap_5 = shared_tap;
+            assign out_tap = 32'd0;
+        end
+    endgenerate
+
+    assign equalizer_tap = tap_5;
+
     // Stages 6 and 7: y = u w
     wire [31:0] equalized_7;
 
@@ -150,10 +188,6 @@ module upt_lane #(
     );
 
     always @(posedge clk) begin
-        tap_2 <= tap_1;
-        tap_3 <= tap_2;
-        tap_4 <= tap_3;
-        tap_5 <= tap_4;
         rotated_6 <= rotated_5;
         rotated_7 <= rotated_6;
         order_2 <= order_1;

@@ -4,6 +4,7 @@
 // write, written back. The newest copy comes from the last two merged writes,
 // because exactly those reached the macro after the read was sent. A take is
 // refused while the third stage holds a write, so a write-back never meets a read.
+// The macros take their write data straight from the first history register.
 module upt_memory_arbiter #(
   parameter CLIENTS = 3,
   parameter WIDTH = 128,
@@ -26,6 +27,8 @@ module upt_memory_arbiter #(
   output wire                             mem_write,
   output wire [7:0]                       mem_address,
   output wire [WIDTH-1:0]                 mem_write_data,
+  // One macro: its registered read word. Several: their own outputs, which are
+  // selected and registered here.
   input  wire [MACROS*WIDTH-1:0]          mem_read_data
 );
 
@@ -179,14 +182,21 @@ module upt_memory_arbiter #(
       assign mem_enable = (stage4_writes | (stage1_valid & ~stage1_write) | (stage1_valid & stage1_write & ~&stage1_mask));
       assign mem_address = stage4_writes ? stage4_address[7:0] : stage1_address[7:0];
     end else begin : macro_group
-      wire [ADDRESS_WIDTH-9:0] read_macro = stage4_address[ADDRESS_WIDTH-1:8];
+      // The macro outputs the word while its request is in the third stage.
+      wire [ADDRESS_WIDTH-9:0] read_macro = stage3_address[ADDRESS_WIDTH-1:8];
+      reg  [WIDTH-1:0]         read_word_q;
       wire [ADDRESS_WIDTH-9:0] access_macro = stage4_writes ? stage4_address[ADDRESS_WIDTH-1:8] : stage1_address[ADDRESS_WIDTH-1:8];
       wire access = stage4_writes | (stage1_valid & ~stage1_write) | (stage1_valid & stage1_write & ~&stage1_mask);
       genvar m;
       for (m = 0; m < MACROS; m = m + 1) begin : decode
         assign mem_enable[m] = access & (access_macro == m);
       end
-      assign macro_word = mem_read_data[read_macro*WIDTH +: WIDTH];
+
+      always @(posedge clk) begin
+        read_word_q <= mem_read_data[read_macro*WIDTH +: WIDTH];
+      end
+
+      assign macro_word = read_word_q;
       assign mem_address = stage4_writes ? stage4_address[7:0] : stage1_address[7:0];
     end
   endgenerate
@@ -201,7 +211,7 @@ module upt_memory_arbiter #(
   endgenerate
 
   assign mem_write = stage4_writes;
-  assign mem_write_data = merged;
+  assign mem_write_data = history1_data;
 
   // Responses
   assign rsp_valid = (stage4_valid & ~stage4_write) ? stage4_client : {CLIENTS{1'b0}};

@@ -228,7 +228,7 @@ module upt_pass_sequencer (
   wire data_map_want = active & (data_map_word <= {1'b0, last_map_word})
                      & (({1'b0, data_entry_count} + {1'b0, data_map_inflight}) < 3'd2);
   wire pilot_map_want = active & (pilot_map_word <= {1'b0, last_map_word})
-                      & (({1'b0, pilot_entry_count} + {1'b0, pilot_map_inflight}) < 4'd4);
+                      & (({1'b0, pilot_entry_count} + {1'b0, pilot_map_inflight}) < 4'd3);
   wire map_taken = map_req_valid & map_req_ready;
   wire map_for_data = data_map_want;
   wire map_response_data;
@@ -275,15 +275,15 @@ module upt_pass_sequencer (
 
   // Buffer reads, the data pass first
   reg  [9:0]  data_word;
-  reg  [2:0]  data_read_stage;
-  reg  [2:0]  data_read_odd;
-  reg  [2:0]  pilot_read_stage;
+  reg  [1:0]  data_read_stage;
+  reg  [1:0]  data_read_odd;
+  reg  [1:0]  pilot_read_stage;
   wire [2:0]  data_sample_count;
   wire        data_read;
   wire        pilot_read;
   wire [7:0]  pilot_read_address;
 
-  wire [1:0] data_reads_inflight = {1'b0, data_read_stage[0]} + {1'b0, data_read_stage[1]} + {1'b0, data_read_stage[2]};
+  wire [1:0] data_reads_inflight = {1'b0, data_read_stage[0]} + {1'b0, data_read_stage[1]};
 
   assign data_read = active & (data_word <= {1'b0, last_minislot, 1'b1})
                    & ((data_sample_count + {1'b0, data_reads_inflight}) < 3'd3);
@@ -298,22 +298,22 @@ module upt_pass_sequencer (
 
   always @(posedge clk) begin
     if (reset) begin
-      data_read_stage <= 3'd0;
-      pilot_read_stage <= 3'd0;
+      data_read_stage <= 2'd0;
+      pilot_read_stage <= 2'd0;
     end else begin
-      data_read_stage <= {data_read_stage[1:0], data_read};
-      pilot_read_stage <= {pilot_read_stage[1:0], pilot_read};
+      data_read_stage <= {data_read_stage[0], data_read};
+      pilot_read_stage <= {pilot_read_stage[0], pilot_read};
     end
   end
 
   always @(posedge clk) begin
-    data_read_odd <= {data_read_odd[1:0], data_word[0]};
+    data_read_odd <= {data_read_odd[0], data_word[0]};
   end
 
   assign buffer_enable = data_read ? {data_word[0], ~data_word[0]} : {pilot_read, pilot_read};
   assign buffer_address = data_read ? data_word[8:1] : pilot_read_address;
 
-  wire [127:0] data_read_word = data_read_odd[2] ? buffer_read_data_odd : buffer_read_data_even;
+  wire [127:0] data_read_word = data_read_odd[1] ? buffer_read_data_odd : buffer_read_data_even;
   wire [127:0] data_sample_head;
   wire         data_sample_empty;
   wire         data_sample_pop;
@@ -322,7 +322,7 @@ module upt_pass_sequencer (
   upt_credit_queue #(.WIDTH(128), .DEPTH(3), .COUNT_WIDTH(3)) data_samples (
     .clk       (clk),
     .reset     (reset | start),
-    .push      (data_read_stage[2]),
+    .push      (data_read_stage[1]),
     .push_data (data_read_word),
     .pop       (data_sample_pop),
     .head      (data_sample_head),
@@ -339,7 +339,7 @@ module upt_pass_sequencer (
   wire        pilot_entry_pop;
 
   // verilator lint_off PINCONNECTEMPTY
-  upt_credit_queue #(.WIDTH(58), .DEPTH(4), .COUNT_WIDTH(3)) pilot_entries (
+  upt_credit_queue #(.WIDTH(58), .DEPTH(3), .COUNT_WIDTH(3)) pilot_entries (
     .clk       (clk),
     .reset     (reset | start),
     .push      (map_rsp_valid & ~map_response_data),
@@ -370,9 +370,9 @@ module upt_pass_sequencer (
 
   // Pilot pass resources
   // A slot in the minislot queue is held from the buffer read until the minislot leaves.
-  wire [3:0]  pilot_sample_count;
-  wire [1:0]  pilot_reads_inflight = {1'b0, pilot_read_stage[0]} + {1'b0, pilot_read_stage[1]} + {1'b0, pilot_read_stage[2]};
-  wire        pilot_sample_room = (pilot_sample_count + {2'b00, pilot_reads_inflight}) < 4'd5;
+  wire [2:0]  pilot_sample_count;
+  wire [1:0]  pilot_reads_inflight = {1'b0, pilot_read_stage[0]} + {1'b0, pilot_read_stage[1]};
+  wire        pilot_sample_room = (pilot_sample_count + {1'b0, pilot_reads_inflight}) < 3'd4;
   wire        pilot_resources = ~data_read & pilot_sample_room;
 
   wire pilot_decide = active & pilot_current_valid & pilot_next_ready;
@@ -418,11 +418,11 @@ module upt_pass_sequencer (
   // Pilot pass tap words, read in order ahead of need
   reg  [6:0]  pilot_tap_read;
   reg  [1:0]  pilot_tap_outstanding;
-  wire [2:0]  pilot_tap_count;
+  wire [1:0]  pilot_tap_count;
   wire        pilot_tap_taken = pilot_tap_req_valid & pilot_tap_req_ready;
 
   assign pilot_tap_req_valid = active & (pilot_tap_read <= {1'b0, last_tap_word})
-                             & ((pilot_tap_count + {1'b0, pilot_tap_outstanding}) < 3'd3);
+                             & (({1'b0, pilot_tap_count} + {1'b0, pilot_tap_outstanding}) < 3'd2);
   assign pilot_tap_req_address = {channel[1:0], channel[3:2], pilot_tap_read[5:0]};
 
   always @(posedge clk) begin
@@ -452,7 +452,7 @@ module upt_pass_sequencer (
   end
 
   // verilator lint_off PINCONNECTEMPTY
-  upt_credit_queue #(.WIDTH(134), .DEPTH(3), .COUNT_WIDTH(3), .SECOND(1)) pilot_taps (
+  upt_credit_queue #(.WIDTH(134), .DEPTH(2), .COUNT_WIDTH(2), .SECOND(1)) pilot_taps (
     .clk       (clk),
     .reset     (reset | start),
     .push      (pilot_tap_rsp_valid),
@@ -467,15 +467,14 @@ module upt_pass_sequencer (
 
   // Pilot buffer reads in flight, then the two pilots picked out
   // The correlator reads only the user and the kinds of the entry.
-  reg  [34:0] pilot_ticket [0:2];
+  reg  [34:0] pilot_ticket [0:1];
   wire [34:0] pilot_ticket_next = {pilot_is_first, pilot_is_last, pilot_current_minislot,
                                    pilot_current_entry[28:13], pilot_current_entry[8:0]};
-  wire [31:0] pilot_arrival_entry = {3'd0, pilot_ticket[2][24:9], 4'd0, pilot_ticket[2][8:0]};
+  wire [31:0] pilot_arrival_entry = {3'd0, pilot_ticket[1][24:9], 4'd0, pilot_ticket[1][8:0]};
 
   always @(posedge clk) begin
     pilot_ticket[0] <= pilot_ticket_next;
     pilot_ticket[1] <= pilot_ticket[0];
-    pilot_ticket[2] <= pilot_ticket[1];
   end
 
   wire [255:0] pilot_read_words = {buffer_read_data_odd, buffer_read_data_even};
@@ -491,11 +490,11 @@ module upt_pass_sequencer (
   wire         pilot_pop = pilot_valid & pilot_ready;
 
   // verilator lint_off PINCONNECTEMPTY
-  upt_credit_queue #(.WIDTH(99), .DEPTH(5), .COUNT_WIDTH(4)) pilot_minislots (
+  upt_credit_queue #(.WIDTH(99), .DEPTH(4), .COUNT_WIDTH(3)) pilot_minislots (
     .clk       (clk),
     .reset     (reset | start),
-    .push      (pilot_read_stage[2]),
-    .push_data ({pilot_arrival_second, pilot_arrival_first, pilot_ticket[2]}),
+    .push      (pilot_read_stage[1]),
+    .push_data ({pilot_arrival_second, pilot_arrival_first, pilot_ticket[1]}),
     .pop       (pilot_pop),
     .head      (pilot_head),
     .second    (),
@@ -513,7 +512,7 @@ module upt_pass_sequencer (
   wire [5:0]  head_word = head_minislot[7:2];
 
   wire tap_in_head = ~pilot_tap_empty & (pilot_tap_head[133:128] == head_word);
-  wire tap_in_second = (pilot_tap_count > 3'd1) & (pilot_tap_second[133:128] == head_word);
+  wire tap_in_second = (pilot_tap_count > 2'd1) & (pilot_tap_second[133:128] == head_word);
   wire tap_stale = ~pilot_head_empty & ~pilot_tap_empty & ~tap_in_head & ~tap_in_second;
   wire [127:0] head_tap_word = tap_in_head ? pilot_tap_head[127:0] : pilot_tap_second[127:0];
 

@@ -1,5 +1,8 @@
-// 256x64 single-port SRAM with registers on every pin
-module upt_sram_256x64 (
+// 256x64 single-port SRAM with registers on its control pins and, when
+// READ_REGISTER is set, on its read data
+module upt_sram_256x64 #(
+  parameter READ_REGISTER = 1
+) (
   input  wire         clk,
   input  wire         reset,
   input  wire         enable,
@@ -12,8 +15,6 @@ module upt_sram_256x64 (
   reg          chip_enable_q;
   reg          write_enable_q;
   reg  [7:0]   address_q;
-  reg  [63:0]  write_data_q;
-  reg  [63:0]  read_data_q;
   wire [63:0]  macro_read_data;
 
   // Pin registers
@@ -29,19 +30,34 @@ module upt_sram_256x64 (
 
   always @(posedge clk) begin
     address_q <= address;
-    write_data_q <= write_data;
-    read_data_q <= macro_read_data;
   end
 
+  // The caller registers the write data on the same edge as the control pins,
+  // once for every macro of its group.
   fakeram_256x64 macro (
     .clk    (clk),
     .ce_in  (chip_enable_q),
     .we_in  (write_enable_q),
     .addr_in(address_q),
-    .wd_in  (write_data_q),
+    .wd_in  (write_data),
     .rd_out (macro_read_data)
   );
 
-  assign read_data = read_data_q;
+  // Read data
+  // Without READ_REGISTER the caller selects among its macros first and
+  // registers only the chosen word.
+  generate
+    if (READ_REGISTER) begin : read_register
+      reg [63:0] read_data_q;
+
+      always @(posedge clk) begin
+        read_data_q <= macro_read_data;
+      end
+
+      assign read_data = read_data_q;
+    end else begin : read_direct
+      assign read_data = macro_read_data;
+    end
+  endgenerate
 
 endmodule

@@ -91,6 +91,13 @@ output_ns = [0.0, 0.520]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# Release 1.1 outline, fixed at its RTL freeze: 56% utilization at 3:2 for the
+# frozen netlist, die 285.930 x 192.240 um (54,967 um2). The goal is the area
+# recovery's, at least 10% under release 1.0's die.
+[[goal]]
+figure = "die_area_um2"
+max = 55000
+
 [[macro]]
 name = "fakeram_256x128"
 

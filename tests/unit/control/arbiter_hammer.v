@@ -58,7 +58,7 @@ module arbiter_hammer #(
   generate
     for (m = 0; m < MACROS; m = m + 1) begin : macros
       if (WIDTH == 128) begin : wide
-        upt_sram_256x128 sram (
+        upt_sram_256x128 #(.READ_REGISTER(MACROS == 1)) sram (
           .clk(clk),
           .reset(reset),
           .enable(mem_enable[m]),
@@ -68,7 +68,7 @@ module arbiter_hammer #(
           .read_data(mem_read_data[m*WIDTH +: WIDTH])
         );
       end else begin : narrow
-        upt_sram_256x64 sram (
+        upt_sram_256x64 #(.READ_REGISTER(MACROS == 1)) sram (
           .clk(clk),
           .reset(reset),
           .enable(mem_enable[m]),

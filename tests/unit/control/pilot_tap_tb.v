@@ -54,7 +54,7 @@ module pilot_tap_tb;
   wire         read_buffer;
   wire [1:0]   buffer_enable;
   wire [7:0]   buffer_address;
-  wire [127:0] buffer_read_data [0:3];
+  wire [127:0] buffer_macro_data [0:3];
   wire         map_req_valid;
   wire         map_req_ready;
   wire [7:0]   map_req_address;
@@ -89,8 +89,8 @@ module pilot_tap_tb;
     .read_buffer           (read_buffer),
     .buffer_enable         (buffer_enable),
     .buffer_address        (buffer_address),
-    .buffer_read_data_even (read_buffer ? buffer_read_data[2] : buffer_read_data[0]),
-    .buffer_read_data_odd  (read_buffer ? buffer_read_data[3] : buffer_read_data[1]),
+    .buffer_read_data_even (read_buffer ? buffer_macro_data[2] : buffer_macro_data[0]),
+    .buffer_read_data_odd  (read_buffer ? buffer_macro_data[3] : buffer_macro_data[1]),
     .map_req_valid         (map_req_valid),
     .map_req_ready         (map_req_ready),
     .map_req_address       (map_req_address),
@@ -152,14 +152,14 @@ module pilot_tap_tb;
   genvar m;
   generate
     for (m = 0; m < 4; m = m + 1) begin : symbol_buffer
-      upt_sram_256x128 sram (
+      upt_sram_256x128 #(.READ_REGISTER(0)) sram (
         .clk        (clk),
         .reset      (reset),
         .enable     ((read_buffer == m[1]) & buffer_enable[m % 2]),
         .write      (1'b0),
         .address    (buffer_address),
         .write_data (128'd0),
-        .read_data  (buffer_read_data[m])
+        .read_data  (buffer_macro_data[m])
       );
     end
   endgenerate
@@ -230,7 +230,7 @@ module pilot_tap_tb;
 
   generate
     for (m = 0; m < 4; m = m + 1) begin : taps
-      upt_sram_256x128 sram (
+      upt_sram_256x128 #(.READ_REGISTER(0)) sram (
         .clk        (clk),
         .reset      (reset),
         .enable     (tap_mem_enable[m]),
