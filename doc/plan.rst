@@ -250,7 +250,7 @@ CORDIC, the lanes, the loop filter and the sequencer for the 941 ps period
 and the outline that 56% at 3:2 gave for it was fixed for release 1.0.
 
 Release 1.1 is a new RTL freeze, after the area recovery below. Its RTL
-(commit in the README) synthesizes to 134,746 cells, and the outline that 56%
+(commit c92f75e) synthesizes to 134,746 cells, and the outline that 56%
 at 3:2 gives for it is fixed for release 1.1 and never grows. It is also the
 outline that the sign-off configuration holds to 55,000 um2.
 

@@ -11,63 +11,87 @@ block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 
 ![Routed layout of release 1.0's final database (run `release_signoff`, flow of commit 19f3e9f; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
 
-**Release 1.0** (commit 19f3e9f) is signed off. It rests on run `release_signoff`: one
-`make signoff` from a clean checkout of commit 19f3e9f and an empty build
-folder, on a machine of 48.3 GB with no swap file (record
-`runs/release_1_0.rst`). The sign-off command gave **SIGNOFF PASS** with 30
-checks passed (frozen, antenna, levels and faults had nothing to judge),
-among them lock, slack (setup +2.5 ps at SS, hold +2.1 ps at FF, in both
-modes), electrical (worst slew 303.3 ps), routing, drc, lvs, equiv, gatesim,
-rtl, clocks, ir, power and record. The project's own checks passed in the same
-run, and the hand-off views were built from its final database and passed
-their check. The release commit adds only records and documents to 19f3e9f;
-no file that the flow or the sign-off command reads changed.
-`signoff/pending` is empty, since no sign-off item is open.
+Release 1.0 (commit 19f3e9f) is the signed-off design. The head holds release
+1.1 at its RTL freeze: the same function and port results on a die 10.3%
+smaller, 285.930 by 192.240 um (54,967 um2), which is not signed off yet. Its
+closure to SIGNOFF PASS from a clean checkout is the next work, and until then
+every sign-off figure below is release 1.0's.
+
+| release | commit | run | die (um2) | cells | setup at SS | hold at FF | status |
+|---|---|---|---|---|---|---|---|
+| 1.0 | 19f3e9f | `release_signoff` | 61,246 | 136,116 synthesized, 142,031 final | +2.5 ps | +2.1 ps | SIGNOFF PASS |
+| 1.1 | c92f75e | `trial_1_1b` (placement) | 54,967 | 134,746 synthesized | -12.1 ps after placement (ideal clocks) | not run | RTL frozen, not signed off |
+
+Release 1.0 rests on run `release_signoff`: one `make signoff` from a clean
+checkout of commit 19f3e9f and an empty build folder, on a machine of 48.3 GB
+with no swap file (record `runs/release_1_0.rst`). The sign-off command gave
+**SIGNOFF PASS** with 30 checks passed (frozen, antenna, levels and faults had
+nothing to judge), among them lock, slack (setup +2.5 ps at SS, hold +2.1 ps at
+FF, in both modes), electrical (worst slew 303.3 ps), routing, drc, lvs, equiv,
+gatesim, rtl, clocks, ir, power and record. The project's own checks passed in
+the same run, and the hand-off views were built from its final database and
+passed their check. Release 1.0 stays buildable from its commit.
+
+`signoff/pending` holds one row of the project's own, no sign-off item: a
+stream of symbols that each belong to one user takes 1,459 cycles a symbol
+against 1,390 (control unit tests), on release 1.0's RTL and on release 1.1's.
 
 ## RTL freeze
 
-The RTL was frozen at commit 0289303, with two lanes (L = 2), and the
-outline that 56% utilization at 3:2 gives for its 138,005-cell netlist is a
-core of 297.324 by 198.720 um (59,084 um2) and a die of 301.644 by 203.040 um
-(61,246 um2). The outline never grows. One change followed, for the rtl
-check (commit 4b59c0a): the decoder's readback record and the symbol
-writer's map write mask no longer store their constant fields, which
-synthesis had replaced by constants that the check could not pair. The ports
-are unchanged. With register-keeping synthesis the RTL now synthesizes to
-136,116 cells.
+Release 1.0's RTL was frozen at commit 0289303, with two lanes (L = 2), and
+the outline that 56% utilization at 3:2 gives for its 138,005-cell netlist is
+a core of 297.324 by 198.720 um (59,084 um2) and a die of 301.644 by 203.040 um
+(61,246 um2). One change followed, for the rtl check (commit 4b59c0a): the
+decoder's readback record and the symbol writer's map write mask no longer
+store their constant fields.
+
+Release 1.1's RTL is frozen at commit c92f75e, after the area
+recovery of the plan (section "Area recovery for release 1.1", reviewed in the
+design review's rows A1 to A14, run records "Area of release 1.0" and "Area
+recovery for release 1.1"). One register for each group of SRAMs replaces the
+wrappers' data registers, the symbol buffer's reads go straight into the
+sequencer's queues, the odd lane uses the even lane's tap pipeline, four queues
+are one entry shallower, and synthesis maps with the kit's small drive
+strengths wherever a larger size exists, the lanes' slicers excepted. Its
+134,746-cell netlist gives a core of 281.610 by 187.920 um (52,920 um2) at 56%
+and 3:2, and a die of 285.930 by 192.240 um (54,967 um2), against the goal of
+55,000 um2. The outline never grows.
 
 ## Targets and results
 
-Figures come from release 1.0's run `release_signoff` (flow of commit
-19f3e9f, record `runs/release_1_0.rst`) unless marked. Sign-off figures are
-at SS for setup and FF for hold; figures that rest on the SRAMs'
-typical-only views are estimates.
+Release 1.0's figures come from its run `release_signoff` (flow of commit
+19f3e9f, record `runs/release_1_0.rst`) unless marked. Release 1.1's come from
+the runs named in its column on the RTL and flow of commit c92f75e (records
+`runs/area_recovery_1_1.rst` and the function checks in
+`doc/verification.rst`); "not run" marks what only its closure will give.
+Sign-off figures are at SS for setup and FF for hold; figures that rest on the
+SRAMs' typical-only views are estimates.
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.0 | release 1.1 |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready`; +3.1 ps on the earlier pass's database (`next_signoff_2`) | `release_signoff`, 19f3e9f |
-| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | `release_signoff`, 19f3e9f |
-| flow's routed timing against sign-off | within a few ps | the ECO read +3.2 ps and +2.1 ps and the final report session +3.2 ps and +2.1 ps, against sign-off's +2.5 ps and +2.1 ps; every routed session now reads the SPEF before the constraints (design review L13) | `release_signoff` |
-| throughput | at most 1,390 cycles a symbol | 1,245 | sign-off bench, `+case=workload` |
-| fine phase loop | at most 12 cycles | 10 (lane assertion) | sign-off bench |
-| testbench | every run passes | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | `release_signoff` |
-| coverage | 90% lines and branches | 99.7% and 99.3% | `release_signoff` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (survivors 6, 99 and 104 listed in `doc/verification.rst`) | `release_signoff` |
-| netlist against RTL | every register pairs | every item of rtl and equiv passes on the final database; 1 of 63,894 compare points rests on 20,000 random cycles | `release_signoff` |
-| size | about 48,000 cells; sign-off bar 144,000 synthesized | 136,106 synthesized, 142,031 placed, 2.8 times the estimate | `release_signoff` |
-| starting utilization | 56% | 55.88% at the floorplan; 56.40% after placement; 57.52% on the final database | layout check, `release_signoff` |
-| outline | about 3:2, at most 61,246 um2 | die 301.644 by 203.040 um (61,246 um2, 1.486) | layout check |
-| SLVT share | at most 28% of cells | 0.85% on the final database | layout check in `release_signoff` |
-| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place after placement, the tree and on the final database; table in `doc/slice_plan.csv` | layout check in `release_signoff` |
-| clock slew | at most 60 ps at TT | met: 30.5 ps over 20,622 register clock pins; port skew 34.5 ps at SS (at most 47.05) | `release_signoff` |
-| SRAM clock lead | enough for hold at the SRAM inputs (design review R10 planned about 50 ps) | met at the lead that the layout gives: 12.3 to 29.7 ps at SS, from 1.3 ps behind to 12.5 ps ahead at FF; SRAM input hold 5.0 ps at worst with no hold buffer (clock report); sign-off's hold passes at every endpoint (estimates) | clock report and sign-off in `release_signoff` |
-| hold buffers | few | 1,728 (181 scan, 0 SRAM, 1,547 functional), against 13,708 in the routed pass | clock report in `release_signoff` |
-| slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS, 257.3 ps at TT, 265.0 ps at FF | `release_signoff` |
-| detailed routing, DRC, LVS | clean | pass: 0 router violations (1 h 02 min of routing at 8 threads), sign-off routing, drc and lvs clean | `release_signoff` |
-| router memory | headroom on a 48 GB machine without a swap file | met: peak 43.7 GB of 48.3 GB with no swap file (jemalloc), against 47.6 GB before; 4.5 GB left, and one batch of route workers is now the whole peak | `release_signoff`, `runs/router_memory.rst` |
-| CI | about 20 minutes | 11 min 13 s at 8 threads (11 min 29 s at 6 threads on 19f3e9f) | `.ci/run`, 889d5f9 |
-| IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | `release_signoff` |
-| power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | `release_signoff` |
+| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready` | not signed off; -12.1 ps after placement (`trial_1_1b`, ideal clocks); the first trial's netlist read -1.0 ps after global route (`trial_1_1a`) |
+| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | not run (`trial_1_1a`: +2.9 ps after global route, flow's estimate) |
+| flow's routed timing against sign-off | within a few ps | the ECO and the final report read +3.2 ps and +2.1 ps against sign-off's +2.5 ps and +2.1 ps (design review L13) | not run |
+| throughput | at most 1,390 cycles a symbol | 1,245 (`+case=workload`); 1,459 when every symbol is one user's (listed in `signoff/pending`) | 1,245.5; 1,458 when every symbol is one user's (listed) |
+| fine phase loop | at most 12 cycles | 10 (lane assertion) | 10 (lane assertion) |
+| testbench | every run passes | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | 15 of 15 on the RTL; gate level not run |
+| coverage | 90% lines and branches | 99.7% and 99.3% | 99.7% and 99.3% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (survivors 6, 99, 104) | 30 of 30 and 18 of 20 (survivors 99, 104), listed in `doc/verification.rst` |
+| netlist against RTL | every register pairs | every item of rtl and equiv passes on the final database | not run |
+| size | about 48,000 cells; sign-off bar 144,000 synthesized | 136,116 synthesized, 142,031 final | 134,746 synthesized (17,869 flops against 20,622), 142,266 after placement |
+| starting utilization | 56% | 55.88% at the floorplan, 57.52% on the final database | 56.1% at the floorplan, 57.47% after placement |
+| outline | about 3:2; 61,246 um2 at most (1.0), 55,000 um2 (1.1 goal) | die 301.644 by 203.040 um (61,246 um2) | die 285.930 by 192.240 um (54,967 um2, 10.3% smaller) |
+| SLVT share | at most 28% of cells | 0.85% on the final database | 1.4% after placement |
+| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place on the final database (126 of them up to 228 um from their columns, design review A14) | 3,936 in the plan (868 pin registers, 3,068 of the lanes and tap path), each within 9.2 um of its column; layout check not run |
+| clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | not run |
+| SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | not run |
+| hold buffers | few | 1,728 | 860 after the tree (`trial_1_1a`) |
+| slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | not run |
+| detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | not run; global route with no overflow (`trial_1_1a`) |
+| router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | not run |
+| CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 51 s at 8 threads on c92f75e, beside a 7-thread flow run (`ci_c92f75e`) |
+| IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | not run |
+| power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | not run |
 
 Of the findings of the reading of the routed pass (design review L1 to L14),
 these are shown closed by runs: the flow's routed timing agrees with sign-off
@@ -89,7 +113,18 @@ the ECO settles the port paths on the SPEF), the router's headroom is thin
 (9%) because the installed router has no setting for the size of its batches
 (L14), and the flow repeats its results but not to the bit from the clock tree
 on (the release run's tree came out one cell larger than the earlier pass's).
-The three surviving mutants stay listed in `doc/verification.rst`.
+The surviving mutants stay listed in `doc/verification.rst`.
+
+Open for release 1.1, in its review (design review A1 to A14): the closure to
+SIGNOFF PASS from a clean checkout with the project's checks, hold at the SRAM
+write-data pins now that shared registers drive them (A3), the static drop on
+the smaller die (A12), the slack of the even lane's stage-5 tap that feeds both
+lanes (A13, +8.5 ps on the first trial's placement), the router's memory at the
+smaller outline, the sign-off record (`runs/signoff.csv`), which still holds
+release 1.0's figures, the slice plan table `doc/slice_plan.csv`, and the
+hand-off views and integration notes of 1.1. The
+die leaves 33 um2 under the 55,000 um2 goal, so an RTL change that adds cells
+needs a saving beside it.
 
 ## Use
 
