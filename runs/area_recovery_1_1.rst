@@ -213,9 +213,20 @@ outline.
    * - ``trial_1_1b`` (frozen)
      - -276.3
      - -12.1
-     -
+     - +3.4
      -
 
-Not run yet on the frozen netlist: the tree, global and detailed route, the
-ECO, the whole sign-off and the project's layout checks. The detailed router's
-memory at the smaller outline is not known yet.
+The frozen netlist's clock tree (``trial_1_1b``, 7 threads) read +3.4 ps of
+setup and +0.9 ps of hold, with 675 hold buffers, none of them on an SRAM
+input. The clock report on that database, with placement parasitics, puts the
+SRAMs 18.5 to 55.8 ps ahead of the registers that drive their inputs at SS
+(1.0 ps behind to 30.3 ps ahead at FF) and the worst SRAM input hold at
++3.8 ps (loop state), so the shared write registers hold without buffers so far
+(design review A3). Its TT clock slew check failed: two register clock pins
+read 85.9 ps (``lane_odd.valid[3]``) and 151.4 ps (``writer.low_half[57]``)
+against 60 ps, and the SRAM clock pins read 28.9 to 130.3 ps
+(``taps[3]``). Both are open for the closure.
+
+Not run yet on the frozen netlist: global and detailed route, the ECO, the
+whole sign-off and the project's layout checks after placement. The detailed
+router's memory at the smaller outline is not known yet.

@@ -69,8 +69,8 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | release 1.0 | release 1.1 |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready` | not signed off; -12.1 ps after placement (`trial_1_1b`, ideal clocks); the first trial's netlist read -1.0 ps after global route (`trial_1_1a`) |
-| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | not run (`trial_1_1a`: +2.9 ps after global route, flow's estimate) |
+| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready` | not signed off; -12.1 ps after placement and +3.4 ps after the tree (`trial_1_1b`); the first trial's netlist read -1.0 ps after global route (`trial_1_1a`) |
+| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | not run (+0.9 ps after the tree in `trial_1_1b`, flow's estimate) |
 | flow's routed timing against sign-off | within a few ps | the ECO and the final report read +3.2 ps and +2.1 ps against sign-off's +2.5 ps and +2.1 ps (design review L13) | not run |
 | throughput | at most 1,390 cycles a symbol | 1,245 (`+case=workload`); 1,459 when every symbol is one user's (listed in `signoff/pending`) | 1,245.5; 1,458 when every symbol is one user's (listed) |
 | fine phase loop | at most 12 cycles | 10 (lane assertion) | 10 (lane assertion) |
@@ -83,9 +83,9 @@ SRAMs' typical-only views are estimates.
 | outline | about 3:2; 61,246 um2 at most (1.0), 55,000 um2 (1.1 goal) | die 301.644 by 203.040 um (61,246 um2) | die 285.930 by 192.240 um (54,967 um2, 10.3% smaller) |
 | SLVT share | at most 28% of cells | 0.85% on the final database | 1.4% after placement |
 | sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place on the final database (126 of them up to 228 um from their columns, design review A14) | 3,936 in the plan (868 pin registers, 3,068 of the lanes and tap path), each within 9.2 um of its column; layout check not run |
-| clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | not run |
-| SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | not run |
-| hold buffers | few | 1,728 | 860 after the tree (`trial_1_1a`) |
+| clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | missed after the tree with placement parasitics (`trial_1_1b`): two register clock pins at 85.9 and 151.4 ps, SRAM clock pins up to 130.3 ps; open |
+| SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | after the tree with placement parasitics (`trial_1_1b`): lead 18.5 to 55.8 ps at SS, input hold +3.8 ps with no hold buffer (estimates) |
+| hold buffers | few | 1,728 | 675 after the tree (`trial_1_1b`) |
 | slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | not run |
 | detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | not run; global route with no overflow (`trial_1_1a`) |
 | router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | not run |
