@@ -214,7 +214,7 @@ outline.
      - -276.3
      - -12.1
      - +3.4
-     -
+     - -0.9
 
 The frozen netlist's clock tree (``trial_1_1b``, 7 threads) read +3.4 ps of
 setup and +0.9 ps of hold, with 675 hold buffers, none of them on an SRAM
@@ -227,6 +227,12 @@ read 85.9 ps (``lane_odd.valid[3]``) and 151.4 ps (``writer.low_half[57]``)
 against 60 ps, and the SRAM clock pins read 28.9 to 130.3 ps
 (``taps[3]``). Both are open for the closure.
 
-Not run yet on the frozen netlist: global and detailed route, the ECO, the
-whole sign-off and the project's layout checks after placement. The detailed
+Global route of the frozen netlist (7 threads, 48 min 23 s) finished with no
+overflow at 21.25% usage and 1,044,401 um of wire, and its repair left -0.9 ps
+(TNS -0.9 ps) and hold +4.0 ps, against release 1.0's +10.0 ps in that stage.
+Detailed routing was started on it at 8 threads, and its result is not in this
+record.
+
+Not run yet on the frozen netlist: detailed route, the ECO, the whole sign-off
+and the project's layout checks after placement. The detailed
 router's memory at the smaller outline is not known yet.

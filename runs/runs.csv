@@ -81,3 +81,4 @@ trial_1_1a,release 1.1 candidate (134768 cells; slicers mapped with small sizes)
 trial_1_1b,release 1.1 frozen RTL (134746 cells),placement on core 281.610 x 187.920 um (7 threads),-12.1,-37.9,,,,142266,57.47%,slicers mapped with x1 and larger sizes; global placement -276.3 ps (ideal clocks); SLVT 1.4%; worst path the even lane's slicer weight
 ci_c92f75e,release 1.1 frozen RTL,.ci/run on a fresh clone with an empty HOME (commit c92f75e; 8 threads beside a 7-thread global route),,,,,,,,passed in 9 min 51 s; gplace checks 56.15% and 3936 of 3936 sliced registers in place; mutants 30 of 30 and 18 of 20
 trial_1_1b_cts,release 1.1 frozen RTL (134746 cells),clock tree on core 281.610 x 187.920 um (7 threads),3.4,0.0,0.9,,,,,675 hold buffers (none on SRAM inputs); clock report with placement parasitics: SRAM input hold +3.8 ps; TT clock slew check failed (151.4 ps on writer.low_half[57]; SRAM clock pins up to 130.3 ps)
+trial_1_1b_groute,release 1.1 frozen RTL (134746 cells),global route on core 281.610 x 187.920 um (7 threads),-0.9,-0.9,4.0,0,,140975,,overflow 0 at 21.25% usage; 1044401 um of wire; 48 min 23 s; detailed route started at 8 threads

@@ -20,7 +20,7 @@ every sign-off figure below is release 1.0's.
 | release | commit | run | die (um2) | cells | setup at SS | hold at FF | status |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 19f3e9f | `release_signoff` | 61,246 | 136,116 synthesized, 142,031 final | +2.5 ps | +2.1 ps | SIGNOFF PASS |
-| 1.1 | c92f75e | `trial_1_1b` (placement) | 54,967 | 134,746 synthesized | -12.1 ps after placement (ideal clocks) | not run | RTL frozen, not signed off |
+| 1.1 | c92f75e | `trial_1_1b` (global route) | 54,967 | 134,746 synthesized | -0.9 ps after global route (flow) | +4.0 ps after global route (flow) | RTL frozen, not signed off |
 
 Release 1.0 rests on run `release_signoff`: one `make signoff` from a clean
 checkout of commit 19f3e9f and an empty build folder, on a machine of 48.3 GB
@@ -69,8 +69,8 @@ SRAMs' typical-only views are estimates.
 
 | target | specification | release 1.0 | release 1.1 |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready` | not signed off; -12.1 ps after placement and +3.4 ps after the tree (`trial_1_1b`); the first trial's netlist read -1.0 ps after global route (`trial_1_1a`) |
-| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | not run (+0.9 ps after the tree in `trial_1_1b`, flow's estimate) |
+| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready` | not signed off; -12.1 ps after placement, +3.4 ps after the tree and -0.9 ps after global route (`trial_1_1b`, flow's estimates) |
+| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | not run (+4.0 ps after global route in `trial_1_1b`, flow's estimate) |
 | flow's routed timing against sign-off | within a few ps | the ECO and the final report read +3.2 ps and +2.1 ps against sign-off's +2.5 ps and +2.1 ps (design review L13) | not run |
 | throughput | at most 1,390 cycles a symbol | 1,245 (`+case=workload`); 1,459 when every symbol is one user's (listed in `signoff/pending`) | 1,245.5; 1,458 when every symbol is one user's (listed) |
 | fine phase loop | at most 12 cycles | 10 (lane assertion) | 10 (lane assertion) |
@@ -87,7 +87,7 @@ SRAMs' typical-only views are estimates.
 | SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | after the tree with placement parasitics (`trial_1_1b`): lead 18.5 to 55.8 ps at SS, input hold +3.8 ps with no hold buffer (estimates) |
 | hold buffers | few | 1,728 | 675 after the tree (`trial_1_1b`) |
 | slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | not run |
-| detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | not run; global route with no overflow (`trial_1_1a`) |
+| detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | not run; global route with no overflow at 21.25% usage (`trial_1_1b`) |
 | router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | not run |
 | CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 51 s at 8 threads on c92f75e, beside a 7-thread flow run (`ci_c92f75e`) |
 | IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | not run |
