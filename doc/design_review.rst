@@ -549,7 +549,8 @@ Area recovery review (release 1.1)
 The plan's section on area recovery for release 1.1 was reviewed by reading
 only, against the requirements and the plan, by a reviewer who had no part in
 it. Rows A1 to A13 are its findings. The plan was then fixed where the rows say
-so, before the RTL of release 1.1 was frozen.
+so, before the RTL of release 1.1 was frozen. Rows A14 and A15 come from the
+trial runs of release 1.1 (run record "Area recovery for release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -689,3 +690,13 @@ so, before the RTL of release 1.1 was frozen.
        tap-path register of release 1.1's plan stands within 9.2 um of its
        column's x.
      - trial placement ``trial_1_1``, slice plan (``slice_plan.csv``)
+   * - A15
+     - After the clock tree of the frozen netlist, with placement parasitics,
+       two register clock pins read 85.9 and 151.4 ps at TT
+       (``writer.low_half[57]`` the worst) against 60 ps, and the SRAM clock
+       pins 28.9 to 130.3 ps.
+     - medium
+     - Open for the closure of release 1.1: read the slews again on the
+       routed database, where release 1.0 met 30.5 ps, and repair the leaf
+       and SRAM tap nets that still miss.
+     - clock report and sign-off clocks on the 1.1 layout (open)
