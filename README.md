@@ -115,16 +115,16 @@ the ECO settles the port paths on the SPEF), the router's headroom is thin
 on (the release run's tree came out one cell larger than the earlier pass's).
 The surviving mutants stay listed in `doc/verification.rst`.
 
-Open for release 1.1, in its review (design review A1 to A14): the closure to
-SIGNOFF PASS from a clean checkout with the project's checks, hold at the SRAM
-write-data pins now that shared registers drive them (A3), the static drop on
-the smaller die (A12), the slack of the even lane's stage-5 tap that feeds both
-lanes (A13, +8.5 ps on the first trial's placement), the router's memory at the
-smaller outline, the sign-off record (`runs/signoff.csv`), which still holds
-release 1.0's figures, the slice plan table `doc/slice_plan.csv`, and the
-hand-off views and integration notes of 1.1. The
-die leaves 33 um2 under the 55,000 um2 goal, so an RTL change that adds cells
-needs a saving beside it.
+Open for release 1.1, in its review (design review A1 to A15): the closure to
+SIGNOFF PASS from a clean checkout with the project's checks, the TT clock slew
+(A15), hold at the SRAM write-data pins now that shared registers drive them
+(A3), the static drop on the smaller die (A12), the slack of the even lane's
+stage-5 tap that feeds both lanes (A13, +8.5 ps on the first trial's
+placement), the router's memory at the smaller outline, the sign-off record
+(`runs/signoff.csv`), which still holds release 1.0's figures, the slice plan
+table `doc/slice_plan.csv`, and the hand-off views and integration notes of
+1.1. The die leaves 33 um2 under the 55,000 um2 goal, so an RTL change that
+adds cells needs a saving beside it.
 
 ## Use
 
