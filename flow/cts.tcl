@@ -55,6 +55,106 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
     -distance_between_buffers $::env(CLOCK_MAX_WIRE_UM) -repair_clock_nets
 
+# registers left on trunk nets
+# The tree builder leaves a register now and then on a net that drives the next
+# level's buffers. On the frozen netlist of release 1.1 two such registers were
+# 41 and 47 um from their driver, behind 14 and 9 buffer inputs, and read 155.7
+# ps of clock slew at SS and 151.4 ps at TT against 60. Each one moves to the
+# leaf net below its trunk whose nearest pin is nearest to it, so that it is
+# clocked with the registers beside it.
+proc clock_driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# the net that a clock buffer drives, if it drives a load
+proc clock_buffer_output {inst} {
+    if {[$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+        return NULL
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        return NULL
+    }
+    return $net
+}
+
+proc clock_child_nets {net} {
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+            set child [clock_buffer_output [$iterm getInst]]
+            if {$child ne "NULL" && [$child getSigType] eq "CLOCK"} {
+                lappend children $child
+            }
+        }
+    }
+    return $children
+}
+
+proc move_trunk_registers {file} {
+    set block [ord::get_db_block]
+    set handle [open $file w]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![llength [clock_child_nets $net]]} {
+            continue
+        }
+        # the leaf nets below this trunk
+        set leaves {}
+        set front [clock_child_nets $net]
+        while {[llength $front]} {
+            set next {}
+            foreach child $front {
+                set below [clock_child_nets $child]
+                if {[llength $below]} {
+                    lappend next {*}$below
+                } else {
+                    lappend leaves $child
+                }
+            }
+            set front $next
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+                || [$inst findITerm QN] eq "NULL" && [$inst findITerm Q] eq "NULL"} {
+                continue
+            }
+            if {![llength $leaves]} {
+                error "cts: register [$inst getName] is on the trunk net [$net getName], which has no leaf net below it"
+            }
+            lassign [$inst getLocation] x y
+            set best NULL
+            set best_distance 0
+            foreach leaf $leaves {
+                foreach other [$leaf getITerms] {
+                    lassign [[$other getInst] getLocation] ox oy
+                    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                    if {$best eq "NULL" || $distance < $best_distance} {
+                        set best $leaf
+                        set best_distance $distance
+                    }
+                }
+            }
+            $iterm disconnect
+            $iterm connect $best
+            puts $handle [format "%s: from trunk %s to leaf %s, nearest pin %.1f um away" \
+                [$inst getName] [$net getName] [$best getName] \
+                [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+            incr moved
+        }
+    }
+    puts $handle "$moved registers moved from trunk nets to leaf nets"
+    close $handle
+    puts "cts: $moved registers moved from trunk nets to leaf nets"
+}
+move_trunk_registers $out/trunk_registers.txt
+
 # the flops behind an SRAM's input pins, through buffers and inverters
 proc pin_registers {sram} {
     set registers {}
@@ -90,12 +190,12 @@ proc pin_registers {sram} {
 
 # SRAM clock taps
 # Each SRAM clock pin gets a buffer of its own, fed one level above the leaf
-# buffer of most of its pin registers: from the input of that leaf buffer's
-# driver, and placed beside that driver. A pin tapped straight from the leaf
-# buffer's input saw 125 to 190 ps of wire at FF, and a buffer of its own beside
-# the leaf buffer still left the SRAM 11 to 38 ps behind its pin registers. One
-# level up it is clocked ahead of them, which gives its input hold the margin
-# that it needs at FF and the read data the same time back.
+# buffers of the register tree that its pin registers hang on: from the input of
+# a buffer that drives leaf buffers. A pin tapped straight from a leaf buffer's
+# input saw 125 to 190 ps of wire at FF, and a buffer of its own beside the leaf
+# buffer still left the SRAM 11 to 38 ps behind its pin registers. One level up
+# it is clocked ahead of them, which gives its input hold the margin that it
+# needs at FF and the read data the same time back.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set tap_report [open $out/sram_taps.txt w]
 # Only the wrapper's own pin registers on the control pins count here. The data
@@ -131,26 +231,53 @@ foreach sram $srams {
             set trunk [[$anchor findITerm A] getNet]
         }
     }
-
     # The buffer sits halfway between the driver that it shares a net with and
     # the SRAM's clock pin. Beside the driver it left the whole wire to the pin
     # edge on its output, and the pins saw 93 to 240 ps of slew at TT.
+    # Global route lays a net that ends on a clock pin on the signal layers,
+    # though, and on the frozen netlist of release 1.1, whose anchors stood up to
+    # 145 um from the pins, the tap nets read up to 176.5 ps of slew at TT with
+    # global-route parasitics. A pin further than CLOCK_MAX_WIRE_UM from its
+    # anchor therefore gets a second buffer: the first beside the anchor, the
+    # second beside the pin, so that the long wire between them is a trunk net
+    # on the clock layers and the pin's own net stays short.
     set clock_pin [$sram findITerm clk]
-    lassign [$anchor getLocation] anchor_x anchor_y
     set pin_box [$clock_pin getBBox]
-    set x [expr {($anchor_x + ([$pin_box xMin] + [$pin_box xMax]) / 2) / 2}]
-    set y [expr {($anchor_y + ([$pin_box yMin] + [$pin_box yMax]) / 2) / 2}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [$anchor getLocation] anchor_x anchor_y
+    set distance [expr {abs($anchor_x - $pin_x) + abs($anchor_y - $pin_y)}]
+    set dbu [$block getDbUnitsPerMicron]
+    set input_net $trunk
+    set buffers {}
+    if {$distance > $::env(CLOCK_MAX_WIRE_UM) * $dbu} {
+        set first [odb::dbInst_create $block $buffer_master clkbuf_sram_${index}_trunk]
+        $first setLocation $anchor_x $anchor_y
+        $first setPlacementStatus PLACED
+        set input_net [odb::dbNet_create $block clknet_sram_${index}_trunk]
+        $input_net setSigType CLOCK
+        [$first findITerm A] connect $trunk
+        [$first findITerm Y] connect $input_net
+        lappend buffers [$first getName]
+        # beside the pin, a tenth of the way towards the anchor
+        set x [expr {$pin_x + ($anchor_x - $pin_x) / 10}]
+        set y [expr {$pin_y + ($anchor_y - $pin_y) / 10}]
+    } else {
+        set x [expr {($anchor_x + $pin_x) / 2}]
+        set y [expr {($anchor_y + $pin_y) / 2}]
+    }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
-    puts $tap_report [format "%s: %d pin registers on %d leaf nets, buffer %s fed from %s beside %s, above leaf %s" \
-        [$sram getName] [llength [pin_registers $sram]] [dict size $leaves] [$buffer getName] \
-        [$trunk getName] [$anchor getName] [$leaf_buffer getName]]
+    lappend buffers [$buffer getName]
+    puts $tap_report [format "%s: %d pin registers on %d leaf nets, buffers %s fed from %s beside %s (%.1f um from the pin), above leaf %s" \
+        [$sram getName] [llength [pin_registers $sram]] [dict size $leaves] [join $buffers " and "] \
+        [$trunk getName] [$anchor getName] [expr {$distance / double($dbu)}] [$leaf_buffer getName]]
     incr index
 }
 close $tap_report
