@@ -694,9 +694,19 @@ trial runs of release 1.1 (run record "Area recovery for release 1.1").
      - After the clock tree of the frozen netlist, with placement parasitics,
        two register clock pins read 85.9 and 151.4 ps at TT
        (``writer.low_half[57]`` the worst) against 60 ps, and the SRAM clock
-       pins 28.9 to 130.3 ps.
+       pins 28.9 to 130.3 ps; with global-route parasitics the register pins
+       read 87.2 and 179.5 ps and the SRAM clock pins up to 176.5 ps.
      - medium
-     - Open for the closure of release 1.1: read the slews again on the
-       routed database, where release 1.0 met 30.5 ps, and repair the leaf
-       and SRAM tap nets that still miss.
-     - clock report and sign-off clocks on the 1.1 layout (open)
+     - Two causes. The tree builder left three registers on trunk nets, each
+       behind 9 to 14 buffer inputs and up to 47 um from the driver; the tree
+       stage now moves every register on a trunk net to the nearest leaf net
+       below it. The SRAM tap nets end on a clock pin, so global route laid
+       them on M2 and M3, and with the anchors up to 145 um from the pins the
+       tap buffer halfway left 36 to 72 um of such wire; a pin more than
+       40 um from its anchor now gets a second buffer beside it, and the long
+       wire is a trunk net on the clock layers. Trial ``trial_1_1c_cts`` on
+       the same placement: worst TT clock slew 24.8 ps at the registers and
+       31.5 ps at the SRAM clock pins (placement parasitics), setup +3.35 ps,
+       hold +0.31 ps, SRAM input hold +3.6 ps with no buffer, the SRAMs 6.1 to
+       50.4 ps ahead of their pin registers at SS.
+     - clock report and sign-off clocks of the release 1.1 run

@@ -82,3 +82,4 @@ trial_1_1b,release 1.1 frozen RTL (134746 cells),placement on core 281.610 x 187
 ci_c92f75e,release 1.1 frozen RTL,.ci/run on a fresh clone with an empty HOME (commit c92f75e; 8 threads beside a 7-thread global route),,,,,,,,passed in 9 min 51 s; gplace checks 56.15% and 3936 of 3936 sliced registers in place; mutants 30 of 30 and 18 of 20
 trial_1_1b_cts,release 1.1 frozen RTL (134746 cells),clock tree on core 281.610 x 187.920 um (7 threads),3.4,0.0,0.9,,,,,675 hold buffers (none on SRAM inputs); clock report with placement parasitics: SRAM input hold +3.8 ps; TT clock slew check failed (151.4 ps on writer.low_half[57]; SRAM clock pins up to 130.3 ps)
 trial_1_1b_groute,release 1.1 frozen RTL (134746 cells),global route on core 281.610 x 187.920 um (7 threads),-0.9,-0.9,4.0,0,,140975,,overflow 0 at 21.25% usage; 1044401 um of wire; 48 min 23 s; detailed route started at 8 threads
+trial_1_1c_cts,release 1.1 frozen RTL (134746 cells) with the clock tree fixes of design review A15,clock tree on the placement of trial_1_1b (6 threads),3.4,0.0,0.3,,,,,693 hold buffers (none on SRAM inputs); 3 registers moved from trunk to leaf nets; 9 SRAM clock pins with a second tap buffer; clock report with placement parasitics: SRAM input hold +3.6 ps and SRAMs 6.1 to 50.4 ps ahead at SS; TT clock slew check passed (registers 24.8 ps; SRAM clock pins up to 31.5 ps)
