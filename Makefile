@@ -11,7 +11,7 @@ TIME := /usr/bin/time -v -o
 # pictures without a display
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: synth floorplan pdn gplace place cts groute droute eco final signoff project-checks check-floorplan count-vt \
+.PHONY: synth floorplan pdn gplace place cts groute droute eco eco_hold final signoff project-checks check-floorplan count-vt \
   bumps bump-sources clock-report check-layout scan-sim four-state clean-flow ci \
   gplace-checks-fail ci-function ci-flow ci-early ci-floorplan ci-layout ci-gplace-checks ci-scan
 
@@ -45,6 +45,10 @@ DROUTE_SETTINGS := $(SETUP_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLO
   DROUTE_END_ITERATION DROUTE_THREADS DROUTE_MALLOC
 ECO_INPUTS := flow/eco.tcl flow/routed_timing.tcl flow/upt_setup.tcl $(SDC_FUNC)
 ECO_SETTINGS := $(SETUP_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_PASSES LIB_MAX_SLEW_PS ECO_SLEW_MARGIN_PCT
+ECO_HOLD_INPUTS := flow/eco_hold.tcl flow/eco_hold_route.tcl flow/eco_hold_timing.tcl flow/upt_setup.tcl $(SDC_FUNC)
+ECO_HOLD_SETTINGS := $(SETUP_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_SETUP_FLOOR_PS ECO_HOLD_BUFFER ECO_PORT_SKEW_PS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER GROUTE_ADJUSTMENT \
+  DROUTE_END_ITERATION DROUTE_THREADS DROUTE_MALLOC
 FINAL_INPUTS := flow/finish.tcl flow/upt_setup.tcl
 FINAL_SETTINGS := $(SETUP_SETTINGS) ROUTED_DB FILL_CELLS GDS_FILES KLAYOUT_TECH GDS_ALLOW_EMPTY
 REPORT_INPUTS := flow/report.tcl flow/upt_setup.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -123,11 +127,19 @@ eco: droute
 	$(call run_stage,eco,droute,$(ECO_INPUTS),$(ECO_SETTINGS),$(BUILD_DIR)/eco/upt_eco.odb,\
 	  sh -c '$(OPENROAD) flow/eco.tcl && STAGE=eco $(OPENROAD) flow/routed_timing.tcl')
 
+# Hold buffers where the swaps ran out, with the touched nets routed again by
+# the router alone, as in the detailed route stage.
+eco_hold: eco
+	$(call run_stage,eco_hold,eco,$(ECO_HOLD_INPUTS),$(ECO_HOLD_SETTINGS),$(BUILD_DIR)/eco_hold/upt_eco_hold.spef,\
+	  sh -c '$(OPENROAD) flow/eco_hold.tcl && \
+	    THREADS=$(DROUTE_THREADS) LD_PRELOAD=$(DROUTE_MALLOC) /usr/bin/time -v -o $(BUILD_DIR)/eco_hold/router_time.txt \
+	    $(OPENROAD_DROUTE) flow/eco_hold_route.tcl && $(OPENROAD) flow/eco_hold_timing.tcl')
+
 # The GDS is streamed from the final DEF, with the LEF paths of the layout
-# technology counted from the DEF's folder. The timing ECO runs ahead of it
-# where TIMING_ECO is 1.
-ROUTED_STAGE := $(if $(filter 1,$(TIMING_ECO)),eco,droute)
-export ROUTED_DB := $(BUILD_DIR)/$(ROUTED_STAGE)/$(if $(filter 1,$(TIMING_ECO)),upt_eco,upt_routed).odb
+# technology counted from the DEF's folder. The timing ECO (swaps, then hold
+# buffers) runs ahead of it where TIMING_ECO is 1.
+ROUTED_STAGE := $(if $(filter 1,$(TIMING_ECO)),eco_hold,droute)
+export ROUTED_DB := $(BUILD_DIR)/$(ROUTED_STAGE)/$(if $(filter 1,$(TIMING_ECO)),upt_eco_hold,upt_routed).odb
 
 final: $(ROUTED_STAGE)
 	$(call run_stage,final,$(ROUTED_STAGE),$(FINAL_INPUTS),$(FINAL_SETTINGS),$(BUILD_DIR)/final/upt.gds,\

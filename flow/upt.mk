@@ -165,6 +165,14 @@ export ECO_PASSES := 5
 # under it the ECO takes a pin whose driver it swaps.
 export LIB_MAX_SLEW_PS := 320
 export ECO_SLEW_MARGIN_PCT := 2
+# Hold buffers after the swaps (flow/eco_hold.tcl), one in front of each
+# endpoint still under ECO_HOLD_MARGIN_PS whose setup slack is at least the
+# floor: the buffer adds about 25 ps at SS.
+export ECO_HOLD_BUFFER := HB4xp67_ASAP7_75t_R
+export ECO_HOLD_SETUP_FLOOR_PS := 100
+# A port register further than this from the mean clock arrival at SS gets its
+# leaf buffer swapped (5% of the period, sign-off's bar, less 5 ps).
+export ECO_PORT_SKEW_PS := 42
 
 # finishing
 # The filler placer wants fillers of every threshold flavour in the rows.
