@@ -83,3 +83,6 @@ ci_c92f75e,release 1.1 frozen RTL,.ci/run on a fresh clone with an empty HOME (c
 trial_1_1b_cts,release 1.1 frozen RTL (134746 cells),clock tree on core 281.610 x 187.920 um (7 threads),3.4,0.0,0.9,,,,,675 hold buffers (none on SRAM inputs); clock report with placement parasitics: SRAM input hold +3.8 ps; TT clock slew check failed (151.4 ps on writer.low_half[57]; SRAM clock pins up to 130.3 ps)
 trial_1_1b_groute,release 1.1 frozen RTL (134746 cells),global route on core 281.610 x 187.920 um (7 threads),-0.9,-0.9,4.0,0,,140975,,overflow 0 at 21.25% usage; 1044401 um of wire; 48 min 23 s; detailed route started at 8 threads
 trial_1_1c_cts,release 1.1 frozen RTL (134746 cells) with the clock tree fixes of design review A15,clock tree on the placement of trial_1_1b (6 threads),3.4,0.0,0.3,,,,,693 hold buffers (none on SRAM inputs); 3 registers moved from trunk to leaf nets; 9 SRAM clock pins with a second tap buffer; clock report with placement parasitics: SRAM input hold +3.6 ps and SRAMs 6.1 to 50.4 ps ahead at SS; TT clock slew check passed (registers 24.8 ps; SRAM clock pins up to 31.5 ps)
+trial_1_1c_groute,release 1.1 frozen RTL (134746 cells) with the clock tree fixes of design review A15,global route of trial_1_1c_cts (6 threads),1.2,0.0,3.7,0,,,,TT clock slew check with global-route parasitics passed (registers 29.9 ps; SRAM clock pins up to 33.3 ps) where trial_1_1b read 179.5 and 176.5 ps
+release_1_1_first,release 1.1 (134746 cells),make signoff from a clean clone of 954592a and an empty build folder (8 threads; 3 h 45 min),3.9,0.0,-7.7,0,0,144979,,SIGNOFF FAIL: hold at FF -7.7 ps on 11 SRAM inputs of taps[1] and taps[3]; port skew 49.6 ps against 47.05 on taps[3].sram.chip_enable_q; 27 checks passed; project checks passed; router peak 40045 MB
+release_1_1,release 1.1 (134746 cells),make signoff at ca53b10 on the build folder of release_1_1_first (stages to the swap ECO up to date; hold ECO to sign-off built; 1 h 18 min),3.9,0.0,2.1,0,0,145007,,SIGNOFF PASS with 29 checks; die 54967 um2; port skew 44.1 ps; TT clock slew 28.2 ps; IR 2.36%; power 102.0 mW (estimate); 3 leaf buffers to SL and 28 hold buffers; hold ECO router peak 39006 MB
