@@ -550,7 +550,8 @@ The plan's section on area recovery for release 1.1 was reviewed by reading
 only, against the requirements and the plan, by a reviewer who had no part in
 it. Rows A1 to A13 are its findings. The plan was then fixed where the rows say
 so, before the RTL of release 1.1 was frozen. Rows A14 and A15 come from the
-trial runs of release 1.1 (run record "Area recovery for release 1.1").
+trial runs of release 1.1 (run record "Area recovery for release 1.1"), and
+row A16 from its first full run (run record "Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +596,8 @@ trial runs of release 1.1 (run record "Area recovery for release 1.1").
      - Hold repair may buffer those pins. The clock report gives the hold
        slack at every SRAM input and the SRAMs' lead over the registers that
        drive them, and sign-off times hold at FF.
-     - clock report and sign-off hold at FF on the 1.1 layout (open)
+     - sign-off hold at FF of ``release_1_1`` (+2.1 ps, after the hold
+       ECO of A16)
    * - A4
      - The merge loop of each arbiter (first history register, forward select,
        merge, first history register) had 51 ps at SS on release 1.0. Placing
@@ -667,7 +669,8 @@ trial runs of release 1.1 (run record "Area recovery for release 1.1").
        11%, and the static drop was not checked again.
      - low
      - Sign-off's IR check runs on the 1.1 layout with the same bump model.
-     - sign-off ir (open)
+     - sign-off ir of ``release_1_1``: 2.36% (16.5 mV) on the worst rail
+       (estimate)
    * - A13
      - The plan did not say whether the tap arbiter's third stage can hold
        while the macro is read again, nor the slack of the even lane's
@@ -710,3 +713,22 @@ trial runs of release 1.1 (run record "Area recovery for release 1.1").
        hold +0.31 ps, SRAM input hold +3.6 ps with no buffer, the SRAMs 6.1 to
        50.4 ps ahead of their pin registers at SS.
      - clock report and sign-off clocks of the release 1.1 run
+   * - A16
+     - The first full run of release 1.1 (``release_1_1_first``) failed two
+       sign-off items. Hold at FF missed by 7.7 ps on
+       ``taps[3].sram.macro/addr_in[4]`` (11 SRAM inputs of ``taps[1]`` and
+       ``taps[3]`` under 0), whose paths were R already, so the swap ECO could
+       not slow them. Port skew at SS was 49.6 ps against 47.05 ps on
+       ``taps[3].sram.chip_enable_q``, whose leaf buffer sits behind a 51 ps
+       input wire. The tree stage's estimate had given the SRAM inputs
+       +3.6 ps; on the extracted wires the two-buffer tap of ``taps[3]`` put
+       the SRAM 5.1 ps ahead of its pin registers at SS and 2.3 ps at FF.
+     - high
+     - A hold ECO stage after the swaps: a port register over 42 ps from the
+       mean clock arrival gets its leaf buffer one flavour faster, kept only
+       if it nears the mean and setup holds, and each endpoint still under
+       the 2 ps hold margin with 100 ps of setup slack gets one hold buffer,
+       with the touched nets routed again. In ``release_1_1``: three leaf
+       buffers to SL and 28 hold buffers on tap SRAM inputs; routed timing
+       +3.9 ps setup and +2.1 ps hold.
+     - sign-off slack and clocks of ``release_1_1``
