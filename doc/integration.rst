@@ -10,24 +10,21 @@ configuration readback to the MAC. The chip carries two instances, each
 serving eight upstream ports, and both use the same views.
 
 The block is one flat ASAP7 hard macro with one clock ``clk`` at 1.0625 GHz
-(941 ps), about 136,000 synthesized cells and ten fakeram SRAMs. Its outline
-is 301.644 by 203.040 um and never grows. Clock, reset and scan pins are on
+(941 ps), about 135,000 synthesized cells and ten fakeram SRAMs. Its outline
+in release 1.1 is 285.930 by 192.240 um (release 1.0: 301.644 by 203.040 um)
+and never grows. Clock, reset and scan pins are on
 the south edge.
 
-The block is signed off by the run of release 1.0 (run ``release_signoff``,
-run record "Release 1.0"). That run was one ``make signoff`` from a clean
-checkout of commit 19f3e9f and an empty build folder, and the sign-off
-command gave SIGNOFF PASS with 30 checks passed. Setup is met with 2.5 ps to
-spare at SS and hold with 2.1 ps at FF, in both modes, and the worst slew is
-303.3 ps against the 320 ps limit. The project's own checks passed in the
-same run: the layout checks after placement, after the clock tree and on the
-final layout, the clock report, the scan shift simulation, the four-state
-simulation, and the hand-off views with their check.
-
-Every figure below is for the final database of ``release_signoff`` and
-comes from that run's sign-off report and project checks unless another run
-is named. Its record check compared the main figures with those of the
-earlier pass (``next_signoff_2``) and found each within its 2% bar.
+Release 1.1 (commit ca53b10) is signed off by run ``release_1_1`` (run
+record "Release 1.1"): SIGNOFF PASS with 29 checks passed, setup met with
+3.9 ps to spare at SS and hold with 2.1 ps at FF in both modes, and the
+project's own checks passing, the hand-off views with their check among them.
+That layout came from two ``make signoff`` runs on one build folder, as the
+record says. The port timing below is release 1.1's. The sections from
+"Clock" on still give the figures of release 1.0 (run ``release_signoff``,
+commit 19f3e9f, run record "Release 1.0") and have not yet been restated for
+release 1.1; the coordinates of the west, east and north pins also move with
+the smaller outline, so take them from the hand-off LEF of release 1.1.
 
 Ports
 -----
@@ -111,34 +108,32 @@ clock-to-output counted from the mean clock arrival.
 =================  ======================  ===========================  =====================
 ports              setup slack at SS (ps)  block's own part at SS (ps)  hold slack at FF (ps)
 =================  ======================  ===========================  =====================
-``fft_data`` in    216.0                   315.0                        9.1
-``fft_valid`` in   81.7                    449.3                        15.2
-``fft_ready`` out  312.9                   218.1                        86.7
-``dmp_ready`` in   25.6                    505.4                        50.1
-``dmp_valid`` out  149.1                   381.9                        178.4
-``dmp_data`` out   140.9                   390.1                        129.6
-``mac_ready`` in   2.5                     388.5                        47.4
-``mac_valid`` out  183.1                   207.9                        92.4
-``mac_data`` out   59.4                    331.6                        81.6
-``rst_n`` in       228.2                   212.8                        22.2
+``fft_data`` in    207.8                   323.2                        3.8
+``fft_valid`` in   53.0                    478.0                        21.1
+``fft_ready`` out  279.3                   251.7                        101.9
+``dmp_ready`` in   76.2                    454.8                        46.8
+``dmp_valid`` out  166.3                   364.7                        153.3
+``dmp_data`` out   101.8                   429.2                        136.5
+``mac_ready`` in   31.7                    359.3                        41.9
+``mac_valid`` out  150.2                   240.8                        107.8
+``mac_data`` out   92.3                    298.7                        93.8
+``rst_n`` in       203.5                   237.5                        39.4
 =================  ======================  ===========================  =====================
 
 Sign-off's timing reports give the slack of each output but not of each
-input, so we timed every port with OpenROAD once for each corner on the final
-database of ``release_signoff``, with that corner's Liberty, the final SPEF
+input, so every port was timed with OpenROAD once for each corner on the
+final database of ``release_1_1``, with that corner's Liberty, the final SPEF
 (the same parasitics as sign-off's own extraction) and the functional SDC.
 The SPEF is read before the SDC, as sign-off reads it, so the budgets count
-from the same register
-(``tap_updater.write_queue.entries[1][13]`` at SS and
-``loop_filter.u5_tau[0]`` at FF). The worst setup and hold slacks of these
-sessions, and the slack of every output, equal those of the sign-off report
-of ``release_signoff`` to 0.001 ps. The port timing that the views' check
+from the same register. The worst setup and hold slacks of these
+sessions (+3.911 ps at SS, +2.127 ps at FF) equal those of the sign-off
+report of ``release_1_1``. The port timing that the views' check
 compares with the Liberty views cannot give these margins, because it is
 counted from the clock edge at ``clk`` with no derate, uncertainty or budget.
 
-Note that ``mac_ready`` has only 2.5 ps left at SS, on the block's worst setup
-path, and ``dmp_ready`` 25.6 ps, so the MAC and the demapper must meet their
-budgets in full. The FFT source must also be able to hold its output for
+Note that ``fft_data`` holds by only 3.8 ps at FF and ``mac_ready`` has
+31.7 ps of setup at SS, so the FFT and the MAC must meet their budgets in
+full. The FFT source must also be able to hold its output for
 about one symbol, because a frame's last symbol or a configuration packet can
 keep ``fft_ready`` low that long (interface specification, Throughput).
 

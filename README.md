@@ -9,18 +9,24 @@ quality weight, keeps the minislot taps current by LMS, and tells the MAC when
 a user's pre-equalizer should be adjusted. It is hardened as one flat ASAP7
 block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 
-![Routed layout of release 1.0's final database (run `release_signoff`, flow of commit 19f3e9f; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
+![Routed layout of release 1.1's final database (run `release_1_1`, flow of commit ca53b10; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
 
-Release 1.0 (commit 19f3e9f) is the signed-off design. The head holds release
-1.1 at its RTL freeze: the same function and port results on a die 10.3%
-smaller, 285.930 by 192.240 um (54,967 um2), which is not signed off yet. Its
-closure to SIGNOFF PASS from a clean checkout is the next work, and until then
-every sign-off figure below is release 1.0's.
+Release 1.1 is signed off: **SIGNOFF PASS** with 29 checks passed and the
+project's own checks passing, on a die of 285.930 by 192.240 um (54,967 um2,
+10.3% smaller than release 1.0's and under the 55,000 um2 goal), with every
+target of release 1.0 kept (run `release_1_1`, record `runs/release_1_1.rst`).
+That layout was built by two `make signoff` runs in one clone and one build
+folder: the first, from a clean clone of commit 954592a and an empty build
+folder, built every stage and failed hold by 7.7 ps and port skew by 2.5 ps;
+the second, at commit ca53b10, which adds the hold ECO stage, found every stage
+up to the swap ECO up to date (the same input content) and built the rest. A
+single `make signoff` from an empty build folder at ca53b10 has not been run.
+Release 1.0 (commit 19f3e9f) stays signed off and buildable from its commit.
 
 | release | commit | run | die (um2) | cells | setup at SS | hold at FF | status |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 19f3e9f | `release_signoff` | 61,246 | 136,116 synthesized, 142,031 final | +2.5 ps | +2.1 ps | SIGNOFF PASS |
-| 1.1 | c92f75e | `trial_1_1b` (global route) | 54,967 | 134,746 synthesized | -0.9 ps after global route (flow) | +4.0 ps after global route (flow) | RTL frozen, not signed off |
+| 1.1 | ca53b10 (RTL frozen at c92f75e) | `release_1_1` | 54,967 | 134,746 synthesized, 145,007 final | +3.9 ps | +2.1 ps | SIGNOFF PASS |
 
 Release 1.0 rests on run `release_signoff`: one `make signoff` from a clean
 checkout of commit 19f3e9f and an empty build folder, on a machine of 48.3 GB
@@ -61,37 +67,36 @@ and 3:2, and a die of 285.930 by 192.240 um (54,967 um2), against the goal of
 
 Release 1.0's figures come from its run `release_signoff` (flow of commit
 19f3e9f, record `runs/release_1_0.rst`) unless marked. Release 1.1's come from
-the runs named in its column on the RTL and flow of commit c92f75e (records
-`runs/area_recovery_1_1.rst` and the function checks in
-`doc/verification.rst`); "not run" marks what only its closure will give.
+its run `release_1_1` (flow of commit ca53b10, record `runs/release_1_1.rst`)
+unless marked.
 Sign-off figures are at SS for setup and FF for hold; figures that rest on the
 SRAMs' typical-only views are estimates.
 
 | target | specification | release 1.0 | release 1.1 |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready` | not signed off; -12.1 ps after placement, +3.4 ps after the tree and -0.9 ps after global route (`trial_1_1b`, flow's estimates) |
-| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | not run (+4.0 ps after global route in `trial_1_1b`, flow's estimate) |
-| flow's routed timing against sign-off | within a few ps | the ECO and the final report read +3.2 ps and +2.1 ps against sign-off's +2.5 ps and +2.1 ps (design review L13) | not run |
+| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready` | met: setup +3.9 ps at SS (+122.3 ps at TT, +168.9 ps at FF) |
+| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | met: +2.1 ps at FF, +8.7 ps at TT, +18.0 ps at SS, in both modes (after 28 hold buffers of the hold ECO) |
+| flow's routed timing against sign-off | within a few ps | the ECO and the final report read +3.2 ps and +2.1 ps against sign-off's +2.5 ps and +2.1 ps (design review L13) | the hold ECO read +3.91 ps and +2.13 ps against sign-off's +3.911 ps and +2.127 ps |
 | throughput | at most 1,390 cycles a symbol | 1,245 (`+case=workload`); 1,459 when every symbol is one user's (listed in `signoff/pending`) | 1,245.5; 1,458 when every symbol is one user's (listed) |
 | fine phase loop | at most 12 cycles | 10 (lane assertion) | 10 (lane assertion) |
-| testbench | every run passes | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | 15 of 15 on the RTL; gate level not run |
+| testbench | every run passes | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists |
 | coverage | 90% lines and branches | 99.7% and 99.3% | 99.7% and 99.3% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (survivors 6, 99, 104) | 30 of 30 and 18 of 20 (survivors 99, 104), listed in `doc/verification.rst` |
-| netlist against RTL | every register pairs | every item of rtl and equiv passes on the final database | not run |
-| size | about 48,000 cells; sign-off bar 144,000 synthesized | 136,116 synthesized, 142,031 final | 134,746 synthesized (17,869 flops against 20,622), 142,266 after placement |
-| starting utilization | 56% | 55.88% at the floorplan, 57.52% on the final database | 56.1% at the floorplan, 57.47% after placement |
+| netlist against RTL | every register pairs | every item of rtl and equiv passes on the final database | every item of rtl and equiv passes on the final database |
+| size | about 48,000 cells; sign-off bar 144,000 synthesized | 136,116 synthesized, 142,031 final | 134,746 synthesized (17,869 flops against 20,622), 145,007 final |
+| starting utilization | 56% | 55.88% at the floorplan, 57.52% on the final database | 56.1% at the floorplan, 58.45% on the final database |
 | outline | about 3:2; 61,246 um2 at most (1.0), 55,000 um2 (1.1 goal) | die 301.644 by 203.040 um (61,246 um2) | die 285.930 by 192.240 um (54,967 um2, 10.3% smaller) |
-| SLVT share | at most 28% of cells | 0.85% on the final database | 1.4% after placement |
-| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place on the final database (126 of them up to 228 um from their columns, design review A14) | 3,936 in the plan (868 pin registers, 3,068 of the lanes and tap path), each within 9.2 um of its column; layout check not run |
-| clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | missed after the tree with placement parasitics (`trial_1_1b`): two register clock pins at 85.9 and 151.4 ps, SRAM clock pins up to 130.3 ps; open |
-| SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | after the tree with placement parasitics (`trial_1_1b`): lead 18.5 to 55.8 ps at SS, input hold +3.8 ps with no hold buffer (estimates) |
-| hold buffers | few | 1,728 | 675 after the tree (`trial_1_1b`) |
-| slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | not run |
-| detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | not run; global route with no overflow at 21.25% usage (`trial_1_1b`) |
-| router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | not run |
+| SLVT share | at most 28% of cells | 0.85% on the final database | 3.96% on the first run's final database (layout check); the hold ECO added 3 SL clock buffers |
+| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place on the final database (126 of them up to 228 um from their columns, design review A14) | 3,936 of 3,936 in place after placement, the tree and on the final database (868 pin registers, 3,068 of the lanes and tap path) |
+| clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | met: 28.2 ps; port skew 44.1 ps at SS (at most 47.05) after the hold ECO sped 3 leaf buffers up (design review A15, A16) |
+| SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | lead 5.1 to 40.6 ps at SS before the hold ECO (first run's clock report); 28 SRAM inputs buffered by the hold ECO; hold met at FF (estimates) |
+| hold buffers | few | 1,728 | 837 after routing, and 28 more in the hold ECO |
+| slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | met (electrical passes at every corner) |
+| detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | pass: 0 router violations, sign-off routing, drc and lvs clean |
+| router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | peak 40,045 MB of 48.3 GB (jemalloc); the hold ECO's router 39,006 MB |
 | CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 51 s at 8 threads on c92f75e, beside a 7-thread flow run (`ci_c92f75e`) |
-| IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | not run |
-| power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | not run |
+| IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | 2.36% (16.5 mV) on the worst rail (estimate) |
+| power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | 102.0 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) |
 
 Of the findings of the reading of the routed pass (design review L1 to L14),
 these are shown closed by runs: the flow's routed timing agrees with sign-off
@@ -115,16 +120,15 @@ the ECO settles the port paths on the SPEF), the router's headroom is thin
 on (the release run's tree came out one cell larger than the earlier pass's).
 The surviving mutants stay listed in `doc/verification.rst`.
 
-Open for release 1.1, in its review (design review A1 to A15): the closure to
-SIGNOFF PASS from a clean checkout with the project's checks, the TT clock slew
-(A15), hold at the SRAM write-data pins now that shared registers drive them
-(A3), the static drop on the smaller die (A12), the slack of the even lane's
-stage-5 tap that feeds both lanes (A13, +8.5 ps on the first trial's
-placement), the router's memory at the smaller outline, the sign-off record
-(`runs/signoff.csv`), which still holds release 1.0's figures, the slice plan
-table `doc/slice_plan.csv`, and the hand-off views and integration notes of
-1.1. The die leaves 33 um2 under the 55,000 um2 goal, so an RTL change that
-adds cells needs a saving beside it.
+Open for release 1.1: a single `make signoff` from an empty build folder at
+its commit (the signed-off layout came from two runs, above); the integration
+notes' sections after "Port timing" still give release 1.0's figures and are
+marked so; the router's headroom (40,045 MB of 48.3 GB, and an ECO's router
+needs as much as a full route). Closed by `release_1_1`: the TT clock slew
+(A15), hold at the SRAM inputs (A3, A16), the static drop on the smaller die
+(A12, 2.36%), the even lane's stage-5 tap (A13, setup met), the sign-off
+record and the slice plan table. The die leaves 33 um2 under the 55,000 um2
+goal, so an RTL change that adds cells needs a saving beside it.
 
 ## Use
 
@@ -142,7 +146,7 @@ through all eight chains side by side, and last the four-state simulation for
 
 | command | does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `groute`, `droute`, `eco`, `final` | one flow stage each, under `build/upt/`, rerun only when their inputs' content changes; `eco` is the timing ECO on the routed database; `final` writes `build/upt/final/upt.odb`, `upt.gds` and `upt.spef` |
+| `make synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `groute`, `droute`, `eco`, `eco_hold`, `final` | one flow stage each, under `build/upt/`, rerun only when their inputs' content changes; `eco` is the timing ECO on the routed database and `eco_hold` its hold buffers and port-register leaf swaps, with the touched nets routed again; `final` writes `build/upt/final/upt.odb`, `upt.gds` and `upt.spef` |
 | `make signoff` | every stage to GDS, then the whole sign-off run, the project's own checks, and the hand-off views with their check |
 | `make handoff`, `make check-views` | the hand-off views under `build/upt/handoff/` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC for each mode, slice scripts and plan) and their check against the block's own port timing and layout |
 | `make check-layout`, `clock-report`, `scan-sim` | the project's layout, clock tree (with the TT clock slew) and scan shift checks on `LAYOUT_DB` (default the final database) |
@@ -156,7 +160,8 @@ through all eight chains side by side, and last the four-state simulation for
 detailed router, which runs at `DROUTE_THREADS` (8). `make signoff` runs the
 sign-off command with `SIGNOFF_JOBS` (default `THREADS`) jobs and, beside it,
 the project's checks at `CHECK_THREADS` (4); release 1.0 used
-`make signoff THREADS=8 SIGNOFF_JOBS=11`, 3 h 48 min in all. The last CI pass
+`make signoff THREADS=8 SIGNOFF_JOBS=11`, 3 h 48 min in all, and release 1.1
+the same (3 h 45 min for its first run). The last CI pass
 took 11 min 13 s at 8 threads on commit 889d5f9, against an aim of about 20
 minutes; synthesis, the power grid and global placement are most of it.
 The timing ECO (`make
