@@ -20,11 +20,7 @@ record "Release 1.1"): SIGNOFF PASS with 29 checks passed, setup met with
 3.9 ps to spare at SS and hold with 2.1 ps at FF in both modes, and the
 project's own checks passing, the hand-off views with their check among them.
 That layout came from two ``make signoff`` runs on one build folder, as the
-record says. The port timing below is release 1.1's. The sections from
-"Clock" on still give the figures of release 1.0 (run ``release_signoff``,
-commit 19f3e9f, run record "Release 1.0") and have not yet been restated for
-release 1.1; the coordinates of the west, east and north pins also move with
-the smaller outline, so take them from the hand-off LEF of release 1.1.
+record says. Every figure below is release 1.1's.
 
 Ports
 -----
@@ -46,25 +42,25 @@ the interface specification (Input beats, Output beats, Records).
    * - FFT input
      - ``fft_valid`` (in, 1), ``fft_ready`` (out, 1), ``fft_data`` (in, 85)
      - west, M4
-     - y = 68.8 to 83.9 um, inside y = 46.18 to 114.88 um
+     - y = 76.6 to 84.9 um, inside y = 46.18 to 104.08 um
    * - demapper output
      - ``dmp_valid`` (out, 1), ``dmp_ready`` (in, 1), ``dmp_data`` (out, 90)
      - east, M4
-     - y = 122.7 to 159.9 um, inside y = 88.16 to 201.04 um
+     - y = 88.2 to 108.0 um, inside y = 88.16 to 190.24 um
    * - MAC record port
      - ``mac_valid`` (out, 1), ``mac_ready`` (in, 1), ``mac_data`` (out, 64)
      - north, M5
-     - x = 93.1 to 99.4 um, inside x = 93.04 to 299.64 um
+     - x = 93.1 to 99.4 um, inside x = 93.04 to 283.93 um
    * - clock
      - ``clk`` (in, 1)
      - south, M5
-     - x = 142.476 um
+     - x = 134.604 um
    * - reset and scan
      - ``rst_n`` (in, 1), ``scan_en`` (in, 1), ``scan_in`` (in, 8),
        ``scan_out`` (out, 8)
      - south, M5
-     - ``rst_n`` at x = 140.460 um, ``scan_en`` at 138.492 um, the scan pairs
-       from x = 29.96 to 136.48 um
+     - ``rst_n`` at x = 132.588 um, ``scan_en`` at 130.620 um, the scan pairs
+       from x = 29.484 to 128.604 um
 
 Coordinates are pin centres from the lower-left corner of the outline, as the
 hand-off LEF built from this database gives them. The floorplan fixes the
@@ -143,43 +139,58 @@ Clock
 ``clk`` is the only clock, and there are no generated clocks. The clock
 gates of the lanes and the tap updater (the kit's ICG) sit inside the tree
 and define no clock of their own. The tree starts at the ``clk`` pin on the
-south edge, near the neck between the two SRAM groups, and each SRAM clock
-pin is tapped two tree levels above the leaf buffer of its pin registers,
-through a buffer halfway to the pin, so that the SRAMs are clocked ahead of
-them.
+south edge, near the neck between the two SRAM groups. Each SRAM clock pin is
+tapped from the tree at the input of the buffer that drives the leaf buffer of
+its pin registers, so that the SRAM is clocked ahead of them.
 
-Sign-off's timing in ``release_signoff`` gave these insertion delays from the
+A pin within 40 um of that buffer gets one tap buffer halfway to it, which in
+release 1.1 is only the loop state's (24.9 um away). The other nine pins lie
+45.2 to 138.7 um away, and each gets two tap buffers, ``clkbuf_sram_N_trunk``
+beside that buffer and ``clkbuf_sram_N`` beside the pin. The long wire
+between them is then a clock net on M4 to M7, and the net on the pin stays
+short (13.2 um at most), which keeps the SRAM clock pins at 21.1 to 31.9 ps of
+slew at TT (design review, finding A15). The tree stage also moves any
+register that the tree builder leaves on a trunk net to the nearest leaf net
+below it, which it did for three registers in release 1.1.
+
+Sign-off's timing in ``release_1_1`` gave these insertion delays from the
 ``clk`` pin to the register clock pins, each taken midway between its early
 and late arrival:
 
 ==================  =========  ========================  =================================
-corner              mean (ps)  20,622 registers (ps)     346 port registers, from the mean
+corner              mean (ps)  17,869 registers (ps)     346 port registers, from the mean
 ==================  =========  ========================  =================================
-SS, 0.63 V, 100 C   344.6      305.8 to 382.2            within 34.5 ps
-TT, 0.7 V, 25 C     261.4      225.0 to 296.7            within 32.5 ps
-FF, 0.77 V, 0 C     215.2      180.5 to 250.2            within 31.6 ps
+SS, 0.63 V, 100 C   341.3      313.3 to 393.1            within 39.6 ps
+TT, 0.7 V, 25 C     252.2      228.3 to 302.5            within 41.2 ps
+FF, 0.77 V, 0 C     205.2      184.2 to 255.9            within 44.1 ps
 ==================  =========  ========================  =================================
 
-The skew over all registers is 76.4 ps at SS, and sign-off holds the port
-registers within 5% of the period (47.05 ps) of the mean. The 330 registers of
-the functional ports lie within 9.9 ps of the mean at SS and 10.9 ps at FF.
-The largest offsets are on the registers of the scan ports, which shift at
-100 MHz, and the latest is ``taps[3].sram.chip_enable_q``, the flop that
-drives ``scan_out[7]``, 34.5 ps after the mean at SS. The flow's own clock
-report in the same run, with the SDC's 5% derates, gives 330.0 to 411.6 ps
-late at SS and 167.2 to 231.5 ps early at FF.
+Sign-off times ``clk`` as driven by a ``BUFx2_ASAP7_75t_R``, like every other
+input, so that cell's delay into the tree's root buffer is part of these
+figures. The skew over all registers is 79.8 ps at SS, and sign-off holds the
+port registers within 5% of the period (47.05 ps) of the mean at every
+corner. The 330 registers of the functional ports lie within 19.2 ps of the
+mean at SS and 15.8 ps at FF. The largest offsets are on the registers of the
+scan ports, which shift at 100 MHz, and the latest is
+``taps[3].sram.chip_enable_q``, the flop that drives ``scan_out[7]``, 39.6 ps
+after the mean at SS and 44.1 ps at FF. The hold ECO stage moved its leaf
+buffer, and those of the chip-enable registers of ``taps[0]`` and
+``taps[1]``, from the L to the SL flavour, because the flow's timing put them
+more than 42 ps after the mean at SS (design review, finding A16). The flow's
+own clock report in the same run, with the SDC's 5% derates, gives 337.9 to
+425.4 ps late at SS and 170.3 to 235.4 ps early at FF.
 
 Every input and output delay in the SDC counts from the clock at the block's
 registers, not at its ``clk`` pin. The sign-off tool's ``at_mean_arrival``
 procedure picks the register whose clock arrival is nearest the mean and
 makes it the delays' reference pin. The functional hand-off SDC names one
-such register for both corners directly (``correlator.s4_operands[63]``,
+such register for both corners directly (``tap_updater.answer_state[60]``,
 within 0.1 ps of the mean at SS and at FF in the timing of
-``release_signoff``), since that procedure is not part of the views. The
-shift SDC names ``loop_filter.u5_tau_predicted[5]``, 1.8 ps after the mean
+``release_1_1``), since that procedure is not part of the views. The
+shift SDC names ``state_arbiter.history1_data[76]``, 1.5 ps after the mean
 at SS. For example, the 380 ps on ``fft_data`` means that the data must be at
 the pin 380 ps after the clock reaches the block's registers, which at SS is
-724.6 ps after the clock edge at ``clk``.
+721.3 ps after the clock edge at ``clk``.
 
 For the top, this means that its registers on the port paths get the full
 budgets only when they are clocked together with the block's registers, so
@@ -187,18 +198,22 @@ the chip's tree must reach each instance's ``clk`` pin one insertion delay
 ahead of them. Any difference moves from one side of the budget to the other.
 A chip register clocked 20 ps after the block's registers leaves 360 ps for
 an input to the FFT port and 400 ps for an output of the demapper port, and
-its hold margins move the other way. The insertion delay is 344.6 ps at SS
-and 215.2 ps at FF, and a chip tree will not scale the same way, so the
-balance holds at one corner only.
+its hold margins move the other way. The insertion delay is 341.3 ps at SS
+and 205.2 ps at FF with the ``BUFx2`` on ``clk``, and the chip's own driver
+changes it by the difference between the two. A chip tree will not scale the
+same way between corners, so the balance holds at one corner only.
 
 The Liberty views built from this database carry the insertion delay in their
-arcs from ``clk`` (271.1 to 365.5 ps at SS and 165.9 to 245.6 ps at FF,
+arcs from ``clk`` (237.1 to 330.4 ps at SS and 155.9 to 238.5 ps at FF,
 rising) and leave the clock's driving cell out, so the chip's own clock buffer
-is timed once. Their delays carry no derate, so the chip's own OCV applies to
-them. The sign-off tool's top level counts only the top's own registers in its
-skew and latency, and it does not compare the budgets of the two levels. The
-chip's flat timing with the block's netlist and SPEF is what shows that they
-match.
+is timed once. Timed with OpenROAD on the final database and SPEF, with the
+derates at 1, the register clock pins give exactly these ranges without the
+``BUFx2`` on ``clk``, and 303.9 to 405.1 ps at SS and 179.3 to 263.2 ps at FF
+with it. The ``BUFx2`` therefore adds 67 to 75 ps at SS and 23 to 25 ps at FF.
+The views' delays carry no derate, so the chip's own OCV applies to them. The
+sign-off tool's top level counts only the top's own registers in its skew and
+latency, and it does not compare the budgets of the two levels. The chip's
+flat timing with the block's netlist and SPEF is what shows that they match.
 
 Reset
 -----
@@ -236,44 +251,46 @@ symbol (interface specification, Configuration).
 Scan
 ----
 
-Every register is a scan flop (``SDFHx1``), in eight chains from
-``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not scanned, but their pin
-registers are. ``scan_en`` is 0 in func and 1 in shift. It also drives the
-test enable of every clock gate, so the gates are open while shifting. No
-path from ``scan_en`` is timed in either mode, so it must have settled before
-the first edge in its new mode.
+Every register is a scan flop (``SDFHx1``, or ``SDFHx2`` for two that timing
+repair sized up), in eight chains from ``scan_in[i]`` to ``scan_out[i]``. The
+SRAMs are not scanned, but their pin registers are. ``scan_en`` is 0 in func
+and 1 in shift. It also drives the test enable of every clock gate, so the
+gates are open while shifting. No path from ``scan_en`` is timed in either
+mode, so it must have settled before the first edge in its new mode.
 
 The tester shifts at 100 MHz on ``clk`` (the shift mode's 10 ns period). The
 chains are cut into vertical strips of equal count from west to east. Each
 chain climbs the west half of its strip and comes back down the east half, so
-both of its pins are on the south edge, with chain 0 westmost.
+both of its pins are on the south edge, with chain 0 westmost. Once the tree
+is built, each chain keeps its flops but takes them leaf buffer by leaf
+buffer, which saves the hold buffers that hops between leaves would need.
 
-Every ``SDFHx1`` stage inverts, because the cell has only a QN output. A chain
+Every stage inverts, because both flop sizes have only a QN output. A chain
 of odd length therefore returns its pattern inverted, and one of even length
 returns it true. The project's scan shift simulation of the final netlist in
-``release_signoff`` got every pattern back after as many shift cycles as its
+``release_1_1`` got every pattern back after as many shift cycles as its
 chain has flops:
 
 ==================  =====  =========================
 chains              flops  pattern after the shift
 ==================  =====  =========================
-0 and 4             2,577  inverted
-1, 2, 3, 5, 6, 7    2,578  true
+0, 2 and 5          2,233  inverted
+1, 3, 4, 6, 7       2,234  true
 ==================  =====  =========================
 
-In shift, ``release_signoff`` gives the scan ports 7,670.8 ps of setup slack
-at ``scan_in`` and 7,657.7 ps at ``scan_out`` at SS, and 7.7 ps and 78.7 ps
-of hold slack at FF (``scan_in[3]`` and ``scan_out[3]``). The minimum input
-delay is 0 in both modes, so ``scan_in`` holds by the same 7.7 ps in func.
+In shift, ``release_1_1`` gives the scan ports 7,629.4 ps of setup slack at
+``scan_in`` and 7,620.3 ps at ``scan_out`` at SS, and 2.6 ps and 68.4 ps of
+hold slack at FF (``scan_in[1]`` and ``scan_out[1]``). The minimum input
+delay is 0 in both modes, so ``scan_in`` holds by the same 2.6 ps in func.
 
 Supply and IR drop
 ------------------
 
 The supply pins are the grid's top straps, VDD and VSS on M8 and M9, each
-1.6 um wide. M9 carries 24 vertical straps of each net across the core, VDD
-from x = 11.40 um and VSS from x = 5.16 um, every 12.48 um. M8 carries 16
-horizontal straps of each net at the same offsets in y. The chip's bumps
-connect to the M9 straps from above.
+1.6 um wide. M9 carries vertical straps across the core every 12.48 um for
+each net, 22 of VDD from x = 11.40 um and 23 of VSS from x = 5.16 um. M8
+carries 15 horizontal straps of each net at the same offsets in y. The chip's
+bumps connect to the M9 straps from above.
 
 The block's IR analysis takes the chip's bumps as 16 um pads on a 50 um grid
 for each rail. VDD pads lie at x = 25, 75 and so on to 275 um, VSS pads at
@@ -285,22 +302,22 @@ block's drop has to be computed again with the real bump positions.
 
 The limit is 3% static drop per rail (21 mV at 0.7 V), and it is shared
 between the block and the chip, because their drops add. The ir check of
-``release_signoff`` gave the following, with that run's workload power of
-112.9 mW for each instance at TT:
+``release_1_1`` gave the following, with that run's workload power of
+102.0 mW for each instance at TT:
 
-====  =======================  =================================  ==========================
-rail  block's drop (estimate)  worst point                        left for the chip's network
-====  =======================  =================================  ==========================
-VDD   8.78 mV, 1.25%           clock buffer at (232.7, 54.8) um   12.22 mV, 1.75%
-VSS   16.83 mV, 2.40%          clock buffer at (273.7, 59.4) um   4.17 mV, 0.60%
-====  =======================  =================================  ==========================
+====  =======================  ========================================  ==========================
+rail  block's drop (estimate)  worst point                               left for the chip's network
+====  =======================  ========================================  ==========================
+VDD   8.9 mV, 1.28%            clock buffer at (65.93, 109.35) um        12.1 mV, 1.72%
+VSS   16.5 mV, 2.36%           minislot map SRAM at (12.52, 23.40) um    4.5 mV, 0.64%
+====  =======================  ========================================  ==========================
 
 VSS rises more than VDD drops, although it has more feed points, because the
 VSS pads stop at x = 50 and 250 um while the VDD pads reach 25 and 275 um. The
-outer strip on each side, where the VSS worst point lies, is fed on VSS only
-sideways through the M8 and M9 straps (design review, finding L9). The chip
-should therefore plan on 0.60% for its own VSS network up to the bumps over
-each instance.
+outer strip on each side is fed on VSS only sideways through the M8 and M9
+straps (design review, finding L9), and the VSS worst point lies in the west
+one, at the minislot map in the south-west corner. The chip should therefore
+plan on 0.64% for its own VSS network up to the bumps over each instance.
 
 Layers, halos and keep-outs
 ---------------------------
@@ -323,9 +340,11 @@ Views
 
 ``make handoff`` builds the views from the final database under
 ``build/upt/handoff/``. The ones described here were built by
-``release_signoff`` from its final database, beside the sign-off command,
-and they passed their check (run record "Release 1.0", section "Project
-checks").
+``release_1_1`` from its final database, beside the sign-off command, and
+they passed their check (run record "Release 1.1", section "Project
+checks"). The check found each Liberty view's 692 arcs within 0.001 ps of the
+block's own port timing, the same outline and 266 pins in the LEF and the
+GDS, and both SDCs readable without the sign-off tool's procedures.
 
 ===================================  ============  =====================================================
 file                                 corner, mode  contents and use
@@ -362,13 +381,17 @@ The kit's SRAM Liberty has a typical view only. The SDC derates its delays by
 These figures rest on it and are estimates:
 
 - the timing of every path to and from an SRAM pin inside the block. In the
-  sign-off timing of ``release_signoff``, every SRAM input holds by at least
-  5.0 ps at FF (``taps[1]``) with no hold buffer, and the read data has at
-  least 622.6 ps of setup slack at SS (``taps[3]``). The clock report of the
-  same run puts the SRAMs 12.3 to 29.7 ps ahead of the mean of their pin
-  registers at SS. At FF they range from 1.3 ps behind (``taps[3]``) to
-  12.5 ps ahead.
-- the block's power (112.9 mW at TT, of which 49.1 mW is the SRAMs), since
+  sign-off timing of ``release_1_1``, every SRAM input holds by at least
+  2.1 ps at FF (``taps[3]``, a write-data pin), after the hold ECO stage put
+  one hold buffer in front of each of 28 address, chip-enable and
+  write-enable pins of the tap memories (design review, finding A16). The
+  read data has at least 194.4 ps of setup slack at SS, from
+  ``symbol_buffer[1]`` into the sequencer's pilot queue, which the symbol
+  buffer's reads feed directly (timed with OpenROAD on the final database, as
+  for the port timing). The clock report of the same run puts the SRAMs
+  4.5 (``taps[3]``) to 42.6 ps ahead of the mean of their pin registers at SS,
+  and 2.4 (``taps[3]``) to 28.8 ps ahead at FF.
+- the block's power (102.0 mW at TT, of which 49.1 mW is the SRAMs), since
   the SRAMs' power is only what their typical view gives
 - the IR drop above, which rests on the same SRAM power
 
@@ -379,22 +402,27 @@ Slice plan
 ----------
 
 The registers on the SRAM pins, every register of the two lanes and the
-registers of the tap path are placed by script. Each SRAM pin register goes
-into the row of its pin, beside the pin edge, before any placement. A first
-global placement then puts the lane and tap-path registers where their logic
-pulls them, and each register bus becomes one slice column at the median x of
-its bits, in bit order. A bus that works with SRAM pin registers spans the
-rows of those pins, so that it lines up with the data pins it comes from or
-goes to. Each register must stay within one site of its scripted place from
-legalization through routing, and the rest of the logic is placed around
-them. The project's layout check holds this after placement, after the clock
-tree and on the final layout.
+registers of the tap path are placed by script. The SRAM pin registers are
+found by their names. They are the address and enable registers of each
+SRAM, the read-data registers of the loop state and the minislot map, and the
+registers that a group of SRAMs shares, which hold each group's write word
+and the tap memories' read word. A register that takes a word selected among
+several macros finds its pin through that select logic. Each SRAM pin
+register goes into the row of its pin, beside the pin edge, before any
+placement. A first global placement then puts the lane and tap-path registers
+where their logic pulls them, and each register bus becomes one slice column
+at the median x of its bits, in bit order. A bus that works with SRAM pin
+registers spans the rows of those pins, so that it lines up with the data
+pins it comes from or goes to. Each register must stay within one site of its
+scripted place from legalization through routing, and the rest of the logic
+is placed around them. The project's layout check holds this after placement,
+after the clock tree and on the final layout.
 
 The plan's table is ``doc/slice_plan.csv``, generated from the flow's plan,
 with one line for each register giving its column, its row and the SRAM pin
-it is aligned with. The plan covers 5,920 registers: 2,532 SRAM pin
-registers, the 2,256 registers of both lanes and 1,132 of the tap path. The
-layout checks of ``release_signoff`` found all 5,920 within one site of their
-places after placement, after the clock tree and on the final layout, and the
-table that the views of this database carry equals the committed one. The
-chip needs the plan only if the block is rebuilt or changed by an ECO.
+it is aligned with. The plan covers 3,936 registers: 868 SRAM pin registers,
+the 1,936 registers of both lanes and 1,132 of the tap path. The layout checks
+of ``release_1_1`` found all 3,936 within one site (0.054 um) of their places
+after placement, after the clock tree and on the final layout, and the table
+that the views of this database carry equals the committed one. The chip
+needs the plan only if the block is rebuilt or changed by an ECO.

@@ -110,7 +110,7 @@ setup, SS / TT / FF (ps)   +3.9 / +122.3 / +169.1  +3.9 / +122.3 / +168.9
 hold, FF / TT / SS (ps)    -7.7 / +8.7 / +18.0     +2.1 / +8.7 / +18.0
 shift setup at SS (ps)     +7,609.4                +7,620.3
 clock pin slew at TT       28.2 ps                 28.2 ps
-port skew at SS            49.6 ps (fail)          44.1 ps (at most 47.05)
+port skew, worst corner    49.6 ps at SS (fail)    44.1 ps at FF (39.6 at SS)
 clock arrival mean at SS   341.0 ps                341.3 ps
 IR drop, worst rail        2.36% (16.5 mV)         2.36% (16.5 mV)
 power at TT                102.0 mW                102.0 mW (49.1 mW SRAMs)

@@ -155,6 +155,7 @@ puts [format "worst SRAM input hold slack: %.1f ps" $worst_hold]
 # hold buffers by class
 # Each hold buffer is counted by the pins that its chain ends on: an SRAM input,
 # scan inputs only (a shift hop), or any other register or port (functional).
+# Those of the hold ECO stage are named eco_hold*.
 proc chain_loads {net depth} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -162,7 +163,7 @@ proc chain_loads {net depth} {
             continue
         }
         set inst [$iterm getInst]
-        if {$depth < 32 && [string match hold* [$inst getName]]} {
+        if {$depth < 32 && [regexp {^(eco_)?hold} [$inst getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend loads {*}[chain_loads [$output getNet] [expr {$depth + 1}]]
@@ -178,7 +179,7 @@ proc chain_loads {net depth} {
 set classes {scan 0 sram 0 functional 0}
 set masters {}
 foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} {
+    if {![regexp {^(eco_)?hold} [$inst getName]]} {
         continue
     }
     dict incr masters [[$inst getMaster] getName]

@@ -88,7 +88,7 @@ SRAMs' typical-only views are estimates.
 | outline | about 3:2; 61,246 um2 at most (1.0), 55,000 um2 (1.1 goal) | die 301.644 by 203.040 um (61,246 um2) | die 285.930 by 192.240 um (54,967 um2, 10.3% smaller) |
 | SLVT share | at most 28% of cells | 0.85% on the final database | 3.96% on the first run's final database (layout check); the hold ECO added 3 SL clock buffers |
 | sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place on the final database (126 of them up to 228 um from their columns, design review A14) | 3,936 of 3,936 in place after placement, the tree and on the final database (868 pin registers, 3,068 of the lanes and tap path) |
-| clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | met: 28.2 ps; port skew 44.1 ps at SS (at most 47.05) after the hold ECO sped 3 leaf buffers up (design review A15, A16) |
+| clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | met: 28.2 ps; port skew 44.1 ps at FF and 39.6 ps at SS (at most 47.05) after the hold ECO sped 3 leaf buffers up (design review A15, A16) |
 | SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | lead 5.1 to 40.6 ps at SS before the hold ECO (first run's clock report); 28 SRAM inputs buffered by the hold ECO; hold met at FF (estimates) |
 | hold buffers | few | 1,728 | 837 after routing, and 28 more in the hold ECO |
 | slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | met (electrical passes at every corner) |
