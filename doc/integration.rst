@@ -15,12 +15,14 @@ in release 1.1 is 285.930 by 192.240 um (release 1.0: 301.644 by 203.040 um)
 and never grows. Clock, reset and scan pins are on
 the south edge.
 
-Release 1.1 (commit ca53b10) is signed off by run ``release_1_1`` (run
-record "Release 1.1"): SIGNOFF PASS with 29 checks passed, setup met with
+Release 1.1 (commit ecada28, with the flow of commit ca53b10) is signed off
+by run ``release_1_1_clean`` (run record "Release 1.1"), one ``make signoff``
+from an empty build folder: SIGNOFF PASS with 29 checks passed, setup met with
 3.9 ps to spare at SS and hold with 2.1 ps at FF in both modes, and the
 project's own checks passing, the hand-off views with their check among them.
-That layout came from two ``make signoff`` runs on one build folder, as the
-record says. Every figure below is release 1.1's.
+Its layout and hand-off views are the same as those of the earlier build
+``release_1_1`` (byte for byte, but for the GDS's write dates), so the figures
+below, read from ``release_1_1``, hold for both runs.
 
 Ports
 -----

@@ -4,9 +4,8 @@ Release 1.1
 Release 1.1 is the area recovery of release 1.0 (plan, section "Area recovery
 for release 1.1"): the same function and port results on a die of 285.930 by
 192.240 um (54,967 um2) against 301.644 by 203.040 um (61,246 um2). It was
-built in two ``make signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record``
-runs in one clone and one build folder, on a machine of 15 cores and 48.3 GB
-with no swap file:
+built by ``make signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` on
+a machine of 15 cores and 48.3 GB with no swap file, in three runs:
 
 - ``release_1_1_first``: a clean clone of commit 954592a and an empty build
   folder. Every stage from synthesis to GDS was built, and the sign-off command
@@ -17,12 +16,24 @@ with no swap file:
   every stage from synthesis to the swap ECO up to date, because their inputs'
   content is the same in both commits, so the make built the hold ECO stage,
   finishing, the reports, the sign-off run and the project's checks.
+- ``release_1_1_clean``: a clean clone of commit ecada28 (the flow of ca53b10,
+  with documents and the committed sign-off record and slice plan table of
+  ``release_1_1``) and an empty build folder. One make built every stage from
+  synthesis to GDS, the sign-off run and the project's checks, and gave
+  **SIGNOFF PASS** with the project's checks passing, in 4 h 22 min.
 
-So the layout that is signed off was not built by one ``make signoff`` from an
-empty build folder. Its stages up to the swap ECO come from the first run, on
-inputs equal in content to the release commit's, and a clean run of the release
-commit would build them again from the same inputs. That clean run has not been
-made.
+The release rests on ``release_1_1_clean``. Its final DEF and netlist are
+byte-identical to those of ``release_1_1``, every stage log from synthesis to
+the hold ECO reads the same once times and memory are set aside, the hold
+ECO chose the same 3 leaf buffers and 28 hold buffers on the same nets, and 82
+of the 83 figures of the sign-off report are equal (the one that differs is the
+RTL simulation's run time, 1.38 s against 0.96 s). The hand-off views are byte-identical too, but for
+the GDS, whose records differ only in their write dates (the library's and
+218 structures' BGNLIB and BGNSTR records), and the project's checks printed
+the same lines apart from paths and run times. Its ``--record`` wrote
+``runs/signoff.csv`` byte for byte as committed. So the two-run build of
+``release_1_1`` and the single run give one layout, and the figures below hold
+for both.
 
 Stages
 ------
@@ -47,6 +58,12 @@ hold ECO (``release_1_1``)  35:14       3 leaf clock buffers to SL, 28 hold buff
                                        +3.9 ps, hold +2.1 ps
 finishing                  1:46
 =========================  ==========  ==============================================
+
+The times above are those of ``release_1_1_first`` and, for the hold ECO,
+``release_1_1``. In ``release_1_1_clean`` the stages took 1:36 (synthesis),
+1:34 (floorplan and grid), 20:30, 16:40, 7:28, 52:15, 1:04:44 (detailed
+route), 7:07, 37:58 (hold ECO) and 1:49 (finishing), with the same results,
+and the sign-off command 40 min at 11 jobs with the project's checks beside it.
 
 The stages through global route repeated the trial runs on the same RTL
 (``trial_1_1b`` to global placement and placement, ``trial_1_1c`` for the
@@ -133,6 +150,10 @@ whole die in an ECO too, so its memory is that of a full route: it was killed
 by the kernel's out-of-memory handler once in a trial at 4 threads beside the
 sign-off command, and the make runs it alone.
 
-What this run does not show: a single ``make signoff`` from an empty build
-folder at the release commit (see above), and a second run for the record
-check to compare against.
+In ``release_1_1_clean`` the routers peaked at 40,000 MB (detailed route) and
+39,088 MB (hold ECO), and the machine's used memory, sampled every 30 s, at
+39,821 MB.
+
+What these runs do not show: the record check compared nothing in any of them,
+because ``--record`` writes the figures in place of comparing them; the
+single run's record equals the committed one byte for byte.

@@ -9,24 +9,23 @@ quality weight, keeps the minislot taps current by LMS, and tells the MAC when
 a user's pre-equalizer should be adjusted. It is hardened as one flat ASAP7
 block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 
-![Routed layout of release 1.1's final database (run `release_1_1`, flow of commit ca53b10; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
+![Routed layout of release 1.1's final database (run `release_1_1`, flow of commit ca53b10, the same layout as `release_1_1_clean`'s; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
 
 Release 1.1 is signed off: **SIGNOFF PASS** with 29 checks passed and the
 project's own checks passing, on a die of 285.930 by 192.240 um (54,967 um2,
 10.3% smaller than release 1.0's and under the 55,000 um2 goal), with every
-target of release 1.0 kept (run `release_1_1`, record `runs/release_1_1.rst`).
-That layout was built by two `make signoff` runs in one clone and one build
-folder: the first, from a clean clone of commit 954592a and an empty build
-folder, built every stage and failed hold by 7.7 ps and port skew by 2.5 ps;
-the second, at commit ca53b10, which adds the hold ECO stage, found every stage
-up to the swap ECO up to date (the same input content) and built the rest. A
-single `make signoff` from an empty build folder at ca53b10 has not been run.
-Release 1.0 (commit 19f3e9f) stays signed off and buildable from its commit.
+target of release 1.0 kept. It rests on run `release_1_1_clean`: one
+`make signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record` from a clean
+clone of commit ecada28 and an empty build folder, 4 h 22 min on 15 cores and
+48.3 GB (record `runs/release_1_1.rst`). Its layout is byte-identical to that
+of the earlier two-run build `release_1_1` (flow of commit ca53b10, which
+ecada28 keeps unchanged), and its sign-off figures are the same. Release 1.0
+(commit 19f3e9f) stays signed off and buildable from its commit.
 
 | release | commit | run | die (um2) | cells | setup at SS | hold at FF | status |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 19f3e9f | `release_signoff` | 61,246 | 136,116 synthesized, 142,031 final | +2.5 ps | +2.1 ps | SIGNOFF PASS |
-| 1.1 | ca53b10 (RTL frozen at c92f75e) | `release_1_1` | 54,967 | 134,746 synthesized, 145,007 final | +3.9 ps | +2.1 ps | SIGNOFF PASS |
+| 1.1 | ecada28 (flow of ca53b10, RTL frozen at c92f75e) | `release_1_1_clean` | 54,967 | 134,746 synthesized, 145,007 final | +3.9 ps | +2.1 ps | SIGNOFF PASS |
 
 Release 1.0 rests on run `release_signoff`: one `make signoff` from a clean
 checkout of commit 19f3e9f and an empty build folder, on a machine of 48.3 GB
@@ -67,8 +66,8 @@ and 3:2, and a die of 285.930 by 192.240 um (54,967 um2), against the goal of
 
 Release 1.0's figures come from its run `release_signoff` (flow of commit
 19f3e9f, record `runs/release_1_0.rst`) unless marked. Release 1.1's come from
-its run `release_1_1` (flow of commit ca53b10, record `runs/release_1_1.rst`)
-unless marked.
+its run `release_1_1_clean` (commit ecada28, record `runs/release_1_1.rst`),
+which equal those of the earlier build `release_1_1`, unless marked.
 Sign-off figures are at SS for setup and FF for hold; figures that rest on the
 SRAMs' typical-only views are estimates.
 
@@ -90,10 +89,10 @@ SRAMs' typical-only views are estimates.
 | sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place on the final database (126 of them up to 228 um from their columns, design review A14) | 3,936 of 3,936 in place after placement, the tree and on the final database (868 pin registers, 3,068 of the lanes and tap path) |
 | clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | met: 28.2 ps; port skew 44.1 ps at FF and 39.6 ps at SS (at most 47.05) after the hold ECO sped 3 leaf buffers up (design review A15, A16) |
 | SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | lead 5.1 to 40.6 ps at SS before the hold ECO (first run's clock report); 28 SRAM inputs buffered by the hold ECO; hold met at FF (estimates) |
-| hold buffers | few | 1,728 | 837 after routing, and 28 more in the hold ECO |
+| hold buffers | few | 1,728 | 865 on the final database (clock report of `release_1_1_clean`'s database): 226 on scan hops, 28 on SRAM inputs (all from the hold ECO), 611 functional |
 | slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | met (electrical passes at every corner) |
 | detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | pass: 0 router violations, sign-off routing, drc and lvs clean |
-| router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | peak 40,045 MB of 48.3 GB (jemalloc); the hold ECO's router 39,006 MB |
+| router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | peak 40,000 MB of 48.3 GB (jemalloc; 40,045 MB in `release_1_1_first`); the hold ECO's router 39,088 MB |
 | CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 51 s at 8 threads on c92f75e, beside a 7-thread flow run (`ci_c92f75e`) |
 | IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | 2.36% (16.5 mV) on the worst rail (estimate) |
 | power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | 102.0 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) |
@@ -120,14 +119,13 @@ the ECO settles the port paths on the SPEF), the router's headroom is thin
 on (the release run's tree came out one cell larger than the earlier pass's).
 The surviving mutants stay listed in `doc/verification.rst`.
 
-Open for release 1.1: a single `make signoff` from an empty build folder at
-its commit (the signed-off layout came from two runs, above); the integration
-notes' sections after "Port timing" still give release 1.0's figures and are
-marked so; the router's headroom (40,045 MB of 48.3 GB, and an ECO's router
-needs as much as a full route). Closed by `release_1_1`: the TT clock slew
-(A15), hold at the SRAM inputs (A3, A16), the static drop on the smaller die
-(A12, 2.36%), the even lane's stage-5 tap (A13, setup met), the sign-off
-record and the slice plan table. The die leaves 33 um2 under the 55,000 um2
+Open for release 1.1: the router's headroom (40,000 MB of 48.3 GB in
+`release_1_1_clean`, and the hold ECO's router needs as much as a full route,
+39,088 MB). Closed by `release_1_1` and `release_1_1_clean`: the single clean
+`make signoff`, the TT clock slew (A15), hold at the SRAM inputs (A3, A16),
+the static drop on the smaller die (A12, 2.36%), the even lane's stage-5 tap
+(A13, setup met), the sign-off record, the slice plan table and the
+integration notes for 1.1. The die leaves 33 um2 under the 55,000 um2
 goal, so an RTL change that adds cells needs a saving beside it.
 
 ## Use
