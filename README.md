@@ -93,7 +93,7 @@ SRAMs' typical-only views are estimates.
 | slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | met (electrical passes at every corner) |
 | detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | pass: 0 router violations, sign-off routing, drc and lvs clean |
 | router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | peak 40,000 MB of 48.3 GB (jemalloc; 40,045 MB in `release_1_1_first`); the hold ECO's router 39,088 MB |
-| CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 51 s at 8 threads on c92f75e, beside a 7-thread flow run (`ci_c92f75e`) |
+| CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 17 s at 8 threads on b4abe12, from a fresh clone with an empty HOME and the machine otherwise idle |
 | IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | 2.36% (16.5 mV) on the worst rail (estimate) |
 | power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | 102.0 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) |
 
