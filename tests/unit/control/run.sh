@@ -2,8 +2,13 @@
 # Control-unit tests: arbiter hammer, late pilot taps, smoke, reset, throughput and case tags
 set -e
 cd "$(dirname "$0")/../../.."
+root=$(pwd)
 
-out=build/control
+out=${CONTROL_OUT:-build/control}
+case $out in
+  /*) ;;
+  *) out=$root/$out ;;
+esac
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 here=tests/unit/control
 models="$here/fakeram_256x128.v $here/fakeram_256x64.v"
@@ -26,22 +31,31 @@ $out/upt_smoke_tb/Vupt_smoke_tb | grep -e "records" -e "SMOKE" | tee -a $results
 for width in 1 3; do
   $out/upt_reset_tb/Vupt_reset_tb +low=$width | grep -e "reset at" -e "RESET" | tee -a $results
 done
-for users in 1 2 17 238; do
-  $out/upt_throughput_tb/Vupt_throughput_tb +users=$users | grep -e "FIGURE" -e "THROUGHPUT" | tee -a $results
+
+# Throughput rows: one user, the same with every walk rotating, a long run last,
+# first, or beside 38 short ones, equal runs, and every symbol on channel 0
+for row in "+users=1" "+users=1 +rotate=1" "+first=237 +users=1" "+first=1 +users=1" \
+  "+first=200 +users=38" "+users=2" "+users=17" "+users=238" "+users=1 +channels=1"; do
+  name=$(echo $row | tr -d "+" | tr " =" "_-")
+  $out/upt_throughput_tb/Vupt_throughput_tb $row > $out/throughput_$name.log
+  grep -e "opening run" -e "stopped at" -e "spacing" -e "no figure" -e "FIGURE" -e "THROUGHPUT" $out/throughput_$name.log | tee -a $results
 done
 
-# Case folders, compared on the fields that the control units decide
+# Case folders, compared on the fields that the control units decide.
+# The dump bench and the compare script use build/control below the working
+# folder, so both run in a folder of their own under the output folder.
 $build --top-module upt_case_dump_tb -Mdir $out/upt_case_dump_tb $here/upt_case_dump_tb.v $models rtl/*.v $kit_cells \
   > $out/upt_case_dump_tb.log 2>&1
+mkdir -p $out/cases/build/control
 for folder in tests/cases/*/; do
   [ -f ${folder}input.hex ] || continue
   echo "$(basename $folder):"
-  $out/upt_case_dump_tb/Vupt_case_dump_tb +case=${folder%/} | grep "case done"
-  python3 $here/compare_case.py ${folder%/} | tail -3 | tee -a $results || true
+  (cd $out/cases && $out/upt_case_dump_tb/Vupt_case_dump_tb +case=$root/${folder%/}) | grep "case done"
+  (cd $out/cases && python3 $root/$here/compare_case.py $root/${folder%/}) | tail -3 | tee -a $results || true
 done
 
 # Every bench ends on a PASS or FAIL line, and a missing one counts as a failure.
 passed=$(grep -c "PASS" $results || true)
 failed=$(grep -c "FAIL" $results || true)
 echo "control unit tests: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
