@@ -11,16 +11,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap sizes, from the limit of 3% (21 mV at TT) on each rail:
-# The block draws about 59 mW at TT (40 mW of logic and clock, 19.2 mW of SRAM),
-# 84 mA over 0.036 mm2 or 2.3 uA/um2, and up to three times that over the lanes.
-# Bumps are 16 um pads on a 50 um grid for each rail. M8 and M9 straps of 1.6 um
-# every 12.48 um for each net put a strap of its own net under every pad, and at
-# 0.4 ohm/sq they form a mesh of about 1.6 ohm/sq for each net, which spreads the
-# 5.9 mA of a 50 um tile for about 2 mV. M7 straps on the same pitch take it down
-# to the M6 and M5 straps at 5.4 um, which drop under 1 mV inside a 12.48 um cell.
-# The M1 and M2 rails run 5.4 um between M5 straps and drop under 0.1 mV. That
-# leaves most of the budget for the chip's own bump network and hot spots.
+# Strap sizes, against the limit of 3% (21 mV at TT) on each rail:
+# The workload draws about 100 mW at TT, or 145 mA over 0.055 mm2 (2.6 uA/um2),
+# and up to three times that density over the lanes. Bumps are 16 um pads on a
+# 50 um grid for each rail. M8 and M9 straps of 1.6 um every 12.48 um for each net
+# put a strap of its own net under every pad, and at 0.4 ohm/sq they form a mesh
+# of about 1.6 ohm/sq for each net, which spreads the 6.6 mA of a 50 um tile for
+# about 2.5 mV. M7 straps on the same pitch take it down to the M6 and M5 straps
+# at 5.4 um, which drop under 1 mV inside a 12.48 um cell. The M1 and M2 rails run
+# 5.4 um between M5 straps. This estimate leaves out the hot spots, and the static
+# analysis at sign-off puts the worst rail at well over two thirds of the limit,
+# so little of the budget is left for the chip's own bump network.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYERS)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -64,10 +64,9 @@ module upt (
   wire [1:0]   writer_buffer_enable;
   wire [7:0]   writer_buffer_address;
   wire [127:0] writer_buffer_data;
-  wire [1:0]   sequencer_buffer_enable;
-  wire [7:0]   sequencer_buffer_address;
+  wire [3:0]   sequencer_buffer_enable;
+  wire [15:0]  sequencer_buffer_address;
   wire         write_buffer;
-  wire         read_buffer;
   wire [127:0] buffer_macro_data [0:3];
   reg  [127:0] buffer_write_word_q;
 
@@ -253,11 +252,9 @@ module upt (
     .symbol_last_minislot  (symbol_last_minislot),
     .symbol_frame_end      (symbol_frame_end),
     .config_idle           (config_idle),
-    .read_buffer           (read_buffer),
     .buffer_enable         (sequencer_buffer_enable),
     .buffer_address        (sequencer_buffer_address),
-    .buffer_read_data_even (read_buffer ? buffer_macro_data[2] : buffer_macro_data[0]),
-    .buffer_read_data_odd  (read_buffer ? buffer_macro_data[3] : buffer_macro_data[1]),
+    .buffer_read_data      ({buffer_macro_data[3], buffer_macro_data[2], buffer_macro_data[1], buffer_macro_data[0]}),
     .map_req_valid         (map_req_valid[1]),
     .map_req_ready         (map_req_ready[1]),
     .map_req_address       (map_req_address[8 +: 8]),
@@ -381,7 +378,7 @@ module upt (
     .rotate_product    (rotate_product)
   );
 
-  upt_loop_filter loop_filter (
+  upt_loop_filter #(.SEED_DEPTH(32)) loop_filter (
     .clk               (clk),
     .reset             (reset),
     .kp_phase          (kp_phase),
@@ -624,14 +621,14 @@ module upt (
   generate
     for (m = 0; m < 4; m = m + 1) begin : symbol_buffer
       wire writer_hit = (write_buffer == m[1]) & writer_buffer_enable[m % 2];
-      wire sequencer_hit = (read_buffer == m[1]) & sequencer_buffer_enable[m % 2];
+      wire sequencer_hit = sequencer_buffer_enable[m];
 
       upt_sram_256x128 #(.READ_REGISTER(0)) sram (
         .clk        (clk),
         .reset      (reset),
         .enable     (writer_hit | sequencer_hit),
         .write      (writer_hit),
-        .address    (writer_hit ? writer_buffer_address : sequencer_buffer_address),
+        .address    (writer_hit ? writer_buffer_address : sequencer_buffer_address[8*m[1] +: 8]),
         .write_data (buffer_write_word_q),
         .read_data  (buffer_macro_data[m])
       );

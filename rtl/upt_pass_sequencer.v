@@ -1,9 +1,10 @@
 // Pass sequencer: buffer ownership, pilot pass, data pass and frame-end walk.
-// The pilot pass reads both words of a minislot in one cycle, using only the
-// buffer cycles that the data pass leaves free. The data pass reads one word
-// every two cycles and feeds both lanes one subcarrier a cycle, starting each
-// run once its seed has arrived. We release the buffer when both passes, the
-// lanes, the LMS writes and any walk are done.
+// The pilot pass reads both words of a minislot in one cycle. The data pass reads
+// one word every two cycles and feeds both lanes one subcarrier a cycle, starting
+// each run once its seed has arrived. We release the buffer when both passes, the
+// lanes, the LMS writes and any walk are done. The next symbol's pilot pass may
+// start in the other buffer while the data pass still runs, unless the present
+// symbol ends a frame or the two symbols share a channel.
 module upt_pass_sequencer (
   input  wire         clk,
   input  wire         reset,
@@ -18,11 +19,9 @@ module upt_pass_sequencer (
   input  wire         symbol_frame_end,
   input  wire         config_idle,
 
-  output wire         read_buffer,
-  output wire [1:0]   buffer_enable,
-  output wire [7:0]   buffer_address,
-  input  wire [127:0] buffer_read_data_even,
-  input  wire [127:0] buffer_read_data_odd,
+  output wire [3:0]   buffer_enable,
+  output wire [15:0]  buffer_address,
+  input  wire [511:0] buffer_read_data,
 
   output wire         map_req_valid,
   input  wire         map_req_ready,
@@ -137,7 +136,54 @@ module upt_pass_sequencer (
   reg         pilot_done;
   reg         data_done;
 
-  wire start = (phase == IDLE) & buffer_full[read_select] & config_idle;
+  // Pilot pass ownership
+  // The pilot pass of the symbol in the other buffer starts early only after the
+  // present one has fully drained from our queues. A frame end's walk needs the
+  // correlator and rewrites states and taps, and a symbol of the same channel
+  // must see this one's LMS writes, so those cases wait for the release.
+  reg         pilot_running;
+  reg         pilot_ahead;
+  reg         pilot_buffer;
+  reg  [3:0]  pilot_channel;
+  reg  [7:0]  pilot_last_minislot;
+  wire        pilot_drained;
+
+  wire start = (phase == IDLE) & buffer_full[read_select] & config_idle & (pilot_ahead | ~pilot_running);
+  wire pilot_early = ((phase == PASSES) | (phase == DRAIN)) & ~pilot_ahead & ~pilot_running
+                   & buffer_full[~read_select] & config_idle & ~frame_end
+                   & (stored_channel[~read_select] != channel);
+  wire pilot_start = (start & ~pilot_ahead) | pilot_early;
+  wire pilot_start_buffer = pilot_early ? ~read_select : read_select;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pilot_running <= 1'b0;
+      pilot_ahead <= 1'b0;
+      pilot_buffer <= 1'b0;
+    end else begin
+      if (pilot_start) begin
+        pilot_buffer <= pilot_start_buffer;
+      end
+      if (pilot_start) begin
+        pilot_running <= 1'b1;
+      end else if (pilot_drained) begin
+        pilot_running <= 1'b0;
+      end
+      if (pilot_early) begin
+        pilot_ahead <= 1'b1;
+      end else if (start) begin
+        pilot_ahead <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pilot_start) begin
+      pilot_channel <= stored_channel[pilot_start_buffer];
+      pilot_last_minislot <= stored_last[pilot_start_buffer];
+    end
+  end
+
   wire drained = lanes_idle & lms_idle;
   wire release_buffer = ((phase == DRAIN) & drain_seen & drained & ~frame_end) | ((phase == WALK) & walk_done);
 
@@ -163,7 +209,7 @@ module upt_pass_sequencer (
           end
         end
         PASSES: begin
-          if (pilot_done & data_done) begin
+          if (data_done & (pilot_ahead | pilot_done)) begin
             phase <= DRAIN;
           end
         end
@@ -204,8 +250,7 @@ module upt_pass_sequencer (
   assign write_buffer = write_select;
   assign write_buffer_free = ~buffer_full[write_select];
   assign idle = ~|buffer_full;
-  assign read_buffer = read_select;
-  assign polarity_channel = channel;
+  assign polarity_channel = pilot_channel;
   assign lane_channel = channel;
 
   assign walk_start = walk_start_q;
@@ -216,6 +261,8 @@ module upt_pass_sequencer (
   wire       active = (phase == PASSES);
   wire [6:0] last_map_word = last_minislot[7:1];
   wire [5:0] last_tap_word = last_minislot[7:2];
+  wire [6:0] pilot_last_map_word = pilot_last_minislot[7:1];
+  wire [5:0] pilot_last_tap_word = pilot_last_minislot[7:2];
 
   // Map reads for both passes share one client port, the data pass first
   reg  [7:0] data_map_word;
@@ -227,25 +274,28 @@ module upt_pass_sequencer (
 
   wire data_map_want = active & (data_map_word <= {1'b0, last_map_word})
                      & (({1'b0, data_entry_count} + {1'b0, data_map_inflight}) < 3'd2);
-  wire pilot_map_want = active & (pilot_map_word <= {1'b0, last_map_word})
+  wire pilot_map_want = pilot_running & (pilot_map_word <= {1'b0, pilot_last_map_word})
                       & (({1'b0, pilot_entry_count} + {1'b0, pilot_map_inflight}) < 4'd3);
   wire map_taken = map_req_valid & map_req_ready;
   wire map_for_data = data_map_want;
   wire map_response_data;
 
   assign map_req_valid = data_map_want | pilot_map_want;
-  assign map_req_address = {read_select, map_for_data ? data_map_word[6:0] : pilot_map_word[6:0]};
+  assign map_req_address = map_for_data ? {read_select, data_map_word[6:0]} : {pilot_buffer, pilot_map_word[6:0]};
 
   always @(posedge clk) begin
     if (start) begin
       data_map_word <= 8'd0;
+    end else if (map_taken & map_for_data) begin
+      data_map_word <= data_map_word + 8'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pilot_start) begin
       pilot_map_word <= 8'd0;
-    end else if (map_taken) begin
-      if (map_for_data) begin
-        data_map_word <= data_map_word + 8'd1;
-      end else begin
-        pilot_map_word <= pilot_map_word + 8'd1;
-      end
+    end else if (map_taken & ~map_for_data) begin
+      pilot_map_word <= pilot_map_word + 8'd1;
     end
   end
 
@@ -310,10 +360,19 @@ module upt_pass_sequencer (
     data_read_odd <= {data_read_odd[0], data_word[0]};
   end
 
-  assign buffer_enable = data_read ? {data_word[0], ~data_word[0]} : {pilot_read, pilot_read};
-  assign buffer_address = data_read ? data_word[8:1] : pilot_read_address;
+  // Buffer b is macros 2b and 2b+1, each with its own address.
+  wire [1:0] data_pair = data_read ? {data_word[0], ~data_word[0]} : 2'b00;
+  wire [1:0] pilot_pair = {pilot_read, pilot_read};
+  wire       data_in_buffer1 = data_read & read_select;
+  wire       data_in_buffer0 = data_read & ~read_select;
 
-  wire [127:0] data_read_word = data_read_odd[1] ? buffer_read_data_odd : buffer_read_data_even;
+  assign buffer_enable = (read_select ? {data_pair, 2'b00} : {2'b00, data_pair})
+                       | (pilot_buffer ? {pilot_pair, 2'b00} : {2'b00, pilot_pair});
+  assign buffer_address = {data_in_buffer1 ? data_word[8:1] : pilot_read_address,
+                           data_in_buffer0 ? data_word[8:1] : pilot_read_address};
+
+  wire [255:0] data_buffer_words = read_select ? buffer_read_data[511:256] : buffer_read_data[255:0];
+  wire [127:0] data_read_word = data_read_odd[1] ? data_buffer_words[255:128] : data_buffer_words[127:0];
   wire [127:0] data_sample_head;
   wire         data_sample_empty;
   wire         data_sample_pop;
@@ -341,7 +400,7 @@ module upt_pass_sequencer (
   // verilator lint_off PINCONNECTEMPTY
   upt_credit_queue #(.WIDTH(58), .DEPTH(3), .COUNT_WIDTH(3)) pilot_entries (
     .clk       (clk),
-    .reset     (reset | start),
+    .reset     (reset | pilot_start),
     .push      (map_rsp_valid & ~map_response_data),
     .push_data ({map_rsp_data[60:32], map_rsp_data[28:0]}),
     .pop       (pilot_entry_pop),
@@ -360,7 +419,7 @@ module upt_pass_sequencer (
   reg  [8:0]  pilot_previous_user;
 
   wire [28:0] pilot_next_entry = pilot_next[0] ? pilot_entry_head[57:29] : pilot_entry_head[28:0];
-  wire        pilot_at_end = (pilot_current_minislot == last_minislot);
+  wire        pilot_at_end = (pilot_current_minislot == pilot_last_minislot);
   wire        pilot_next_ready = pilot_at_end | ~pilot_entry_empty;
   wire        pilot_excluded = (pilot_current_entry[12:9] == 4'd0);
   wire        pilot_next_excluded = (pilot_next_entry[12:9] == 4'd0);
@@ -373,20 +432,20 @@ module upt_pass_sequencer (
   wire [2:0]  pilot_sample_count;
   wire [1:0]  pilot_reads_inflight = {1'b0, pilot_read_stage[0]} + {1'b0, pilot_read_stage[1]};
   wire        pilot_sample_room = (pilot_sample_count + {1'b0, pilot_reads_inflight}) < 3'd4;
-  wire        pilot_resources = ~data_read & pilot_sample_room;
+  wire        pilot_resources = ~(data_read & (pilot_buffer == read_select)) & pilot_sample_room;
 
-  wire pilot_decide = active & pilot_current_valid & pilot_next_ready;
+  wire pilot_decide = pilot_running & pilot_current_valid & pilot_next_ready;
   wire pilot_send = pilot_decide & ~pilot_excluded & pilot_resources;
   wire pilot_advance = pilot_decide & (pilot_excluded | pilot_resources);
-  wire pilot_load = active & ~pilot_current_valid & ~pilot_done & ~pilot_entry_empty;
+  wire pilot_load = pilot_running & ~pilot_current_valid & ~pilot_done & ~pilot_entry_empty;
   wire pilot_take_next = pilot_load | (pilot_advance & ~pilot_at_end);
 
   assign pilot_read = pilot_send;
   assign pilot_read_address = pilot_current_minislot;
-  assign pilot_entry_pop = pilot_take_next & (pilot_next[0] | (pilot_next[7:0] == last_minislot));
+  assign pilot_entry_pop = pilot_take_next & (pilot_next[0] | (pilot_next[7:0] == pilot_last_minislot));
 
   always @(posedge clk) begin
-    if (reset | start) begin
+    if (reset | pilot_start) begin
       pilot_current_valid <= 1'b0;
       pilot_done <= 1'b0;
       pilot_next <= 9'd0;
@@ -421,12 +480,12 @@ module upt_pass_sequencer (
   wire [1:0]  pilot_tap_count;
   wire        pilot_tap_taken = pilot_tap_req_valid & pilot_tap_req_ready;
 
-  assign pilot_tap_req_valid = active & (pilot_tap_read <= {1'b0, last_tap_word})
+  assign pilot_tap_req_valid = pilot_running & (pilot_tap_read <= {1'b0, pilot_last_tap_word})
                              & (({1'b0, pilot_tap_count} + {1'b0, pilot_tap_outstanding}) < 3'd2);
-  assign pilot_tap_req_address = {channel[1:0], channel[3:2], pilot_tap_read[5:0]};
+  assign pilot_tap_req_address = {pilot_channel[1:0], pilot_channel[3:2], pilot_tap_read[5:0]};
 
   always @(posedge clk) begin
-    if (reset | start) begin
+    if (reset | pilot_start) begin
       pilot_tap_read <= 7'd0;
       pilot_tap_outstanding <= 2'd0;
     end else begin
@@ -444,7 +503,7 @@ module upt_pass_sequencer (
   wire         pilot_tap_pop;
 
   always @(posedge clk) begin
-    if (reset | start) begin
+    if (reset | pilot_start) begin
       pilot_tap_response_word <= 6'd0;
     end else if (pilot_tap_rsp_valid) begin
       pilot_tap_response_word <= pilot_tap_response_word + 6'd1;
@@ -454,7 +513,7 @@ module upt_pass_sequencer (
   // verilator lint_off PINCONNECTEMPTY
   upt_credit_queue #(.WIDTH(134), .DEPTH(2), .COUNT_WIDTH(2), .SECOND(1)) pilot_taps (
     .clk       (clk),
-    .reset     (reset | start),
+    .reset     (reset | pilot_start),
     .push      (pilot_tap_rsp_valid),
     .push_data ({pilot_tap_response_word, pilot_tap_rsp_data}),
     .pop       (pilot_tap_pop),
@@ -477,7 +536,7 @@ module upt_pass_sequencer (
     pilot_ticket[1] <= pilot_ticket[0];
   end
 
-  wire [255:0] pilot_read_words = {buffer_read_data_odd, buffer_read_data_even};
+  wire [255:0] pilot_read_words = pilot_buffer ? buffer_read_data[511:256] : buffer_read_data[255:0];
   // The found flags are applied at the output, where the positions are decoded again.
   // verilator lint_off UNUSEDSIGNAL
   wire [7:0]   pilot_arrival_positions = pilot_positions(pilot_arrival_entry);
@@ -492,7 +551,7 @@ module upt_pass_sequencer (
   // verilator lint_off PINCONNECTEMPTY
   upt_credit_queue #(.WIDTH(99), .DEPTH(4), .COUNT_WIDTH(3)) pilot_minislots (
     .clk       (clk),
-    .reset     (reset | start),
+    .reset     (reset | pilot_start),
     .push      (pilot_read_stage[1]),
     .push_data ({pilot_arrival_second, pilot_arrival_first, pilot_ticket[1]}),
     .pop       (pilot_pop),
@@ -528,6 +587,10 @@ module upt_pass_sequencer (
   assign pilot_first = pilot_head[34];
   assign pilot_last = pilot_head[33];
   assign pilot_polarity = channel_polarity;
+
+  // Nothing of the pass is left in our queues or in flight
+  assign pilot_drained = pilot_done & ~|pilot_read_stage & pilot_head_empty
+                       & (pilot_tap_outstanding == 2'd0) & (pilot_map_inflight == 3'd0);
 
   // Data pass entries and seeds
   wire [57:0] data_entry_head;

@@ -51,9 +51,8 @@ module pilot_tap_tb;
   wire         write_buffer;
   wire         write_buffer_free;
   wire         sequencer_idle;
-  wire         read_buffer;
-  wire [1:0]   buffer_enable;
-  wire [7:0]   buffer_address;
+  wire [3:0]   buffer_enable;
+  wire [15:0]  buffer_address;
   wire [127:0] buffer_macro_data [0:3];
   wire         map_req_valid;
   wire         map_req_ready;
@@ -86,11 +85,9 @@ module pilot_tap_tb;
     .symbol_last_minislot  (symbol_last_minislot),
     .symbol_frame_end      (1'b0),
     .config_idle           (1'b1),
-    .read_buffer           (read_buffer),
     .buffer_enable         (buffer_enable),
     .buffer_address        (buffer_address),
-    .buffer_read_data_even (read_buffer ? buffer_macro_data[2] : buffer_macro_data[0]),
-    .buffer_read_data_odd  (read_buffer ? buffer_macro_data[3] : buffer_macro_data[1]),
+    .buffer_read_data      ({buffer_macro_data[3], buffer_macro_data[2], buffer_macro_data[1], buffer_macro_data[0]}),
     .map_req_valid         (map_req_valid),
     .map_req_ready         (map_req_ready),
     .map_req_address       (map_req_address),
@@ -155,9 +152,9 @@ module pilot_tap_tb;
       upt_sram_256x128 #(.READ_REGISTER(0)) sram (
         .clk        (clk),
         .reset      (reset),
-        .enable     ((read_buffer == m[1]) & buffer_enable[m % 2]),
+        .enable     (buffer_enable[m]),
         .write      (1'b0),
-        .address    (buffer_address),
+        .address    (buffer_address[8*m[1] +: 8]),
         .write_data (128'd0),
         .read_data  (buffer_macro_data[m])
       );
@@ -311,8 +308,10 @@ module pilot_tap_tb;
     end
   end
 
-  // The arbiter is kept busy for a while after reset and after every buffer
-  // release, so both passes start with their tap words late.
+  // The arbiter is kept busy for a while after reset, after every buffer
+  // release and after every pilot pass start, so both passes start with their
+  // tap words late.
+  wire    read_buffer = sequencer.read_select;
   integer hold_cycles;
   integer hold_left = 0;
   reg     previous_read_buffer = 1'b0;
@@ -323,7 +322,7 @@ module pilot_tap_tb;
 
   always @(posedge clk) begin
     previous_read_buffer <= read_buffer;
-    if (reset || read_buffer != previous_read_buffer) begin
+    if (reset || read_buffer != previous_read_buffer || sequencer.pilot_start) begin
       hold_left = hold_cycles;
     end else if (hold_left > 0) begin
       hold_left = hold_left - 1;
