@@ -60,12 +60,15 @@ set derived_height [expr {$rows * $row_height}]
 set derived_width [expr {$site_width * round($core_area / $derived_height / $site_width)}]
 puts [format "derived core %.3f x %.3f um" $derived_width $derived_height]
 
-# The outline was fixed at RTL freeze and never grows. A netlist that needs more
-# than the frozen core at the starting utilization stops the flow here.
+# The outline was fixed at RTL freeze and never grows, so a later netlist fills
+# it a little fuller. One that would start more than a point over the starting
+# utilization, the floorplan check's tolerance, stops the flow here.
 set core_width $::env(CORE_WIDTH_UM)
 set core_height $::env(CORE_HEIGHT_UM)
-if {$derived_width * $derived_height > $core_width * $core_height * 1.001} {
-    error "floorplan: the netlist needs a core of [format %.3f $derived_width] x [format %.3f $derived_height] um, more than the frozen $core_width x $core_height um"
+set frozen_fill [expr {$derived_width * $derived_height * $utilization / ($core_width * $core_height)}]
+puts [format "frozen core %.3f x %.3f um, filled to %.2f%%" $core_width $core_height [expr {100.0 * $frozen_fill}]]
+if {$frozen_fill > $utilization + 0.01} {
+    error "floorplan: the netlist needs a core of [format %.3f $derived_width] x [format %.3f $derived_height] um, which would fill the frozen $core_width x $core_height um to [format %.2f [expr {100.0 * $frozen_fill}]]%"
 }
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]

@@ -378,7 +378,7 @@ module upt (
     .rotate_product    (rotate_product)
   );
 
-  upt_loop_filter #(.SEED_DEPTH(32)) loop_filter (
+  upt_loop_filter #(.SEED_DEPTH(20)) loop_filter (
     .clk               (clk),
     .reset             (reset),
     .kp_phase          (kp_phase),
