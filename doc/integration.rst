@@ -233,8 +233,9 @@ buffered symbols, pending beats and queued records.
 =============================  ======================  ==========================================
 port                           from E2 during reset    after reset
 =============================  ======================  ==========================================
-``fft_ready``                  low                     low until R2, high after it, so the first
-                                                       beat is taken at R3
+``fft_ready``                  low                     low at every edge from E2 to R2, high
+                                                       after it, so the first beat is taken
+                                                       at R3
 ``fft_valid``, ``fft_data``    ignored                 must restart at a symbol start or a
                                                        packet header
 ``dmp_valid``                  low                     low until the first beat of a new symbol
@@ -242,10 +243,11 @@ port                           from E2 during reset    after reset
 ``dmp_ready``, ``mac_ready``   ignored                 as in operation
 =============================  ======================  ==========================================
 
-A payload beat offered after a reset would be read as a header, hence the
-restart rule for the FFT source. The demapper and the MAC must drop a symbol
-or record stream that a reset cut short, which they can tell because its
-last-beat flag never comes. The configuration registers return to their reset
+With a one-cycle reset R0 is E1, where a beat can still be taken, and it is
+lost. A payload beat offered after a reset would be read as a header, hence
+the restart rule for the FFT source. Nothing at the ports marks a reset, so
+the FFT source, the demapper and the MAC must be reset with ``upt`` or told of
+its reset by the chip, and drop what it cut short. The configuration registers return to their reset
 values and the SRAM contents are undefined, so the MAC must write the loop
 state and taps of every user and minislot that a symbol uses before that
 symbol (interface specification, Configuration).

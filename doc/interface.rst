@@ -162,7 +162,8 @@ and beat 4m + b carries subcarriers 8m + 2b and 8m + 2b + 1. Inside a symbol
 every beat is a data beat, even if its QAM order is 15. A write header is
 followed by its items, one payload beat each. A read header has no payload.
 Any other beat outside a symbol or a packet (a data beat, or an unknown
-opcode) is accepted and dropped.
+opcode) is accepted and dropped. Bits of a header that the table does not name
+are ignored.
 
 The user, channel and QAM order of a minislot are those of its first beat.
 The channel of the symbol start is the symbol's channel, and the channel fields
@@ -175,10 +176,10 @@ Runs
 A minislot with QAM order 0 is excluded. A run is a maximal sequence of
 consecutive minislots of one symbol, none of them excluded, with the same user.
 Runs are the unit of tracking: each run updates its user's loop state once.
-Grants normally give a user one run per symbol. If a user has two runs in one
-symbol, the second one is tracked from the state that the first run left, as if
-it belonged to a later symbol, so its integrators are added twice in that
-symbol. The MAC should not split a user's grant within a symbol.
+Each user has at most one run in a symbol, so the MAC must not split a user's
+grant. If a user has two runs in one symbol, the second one is tracked from the
+state that the first run left, as if it belonged to a later symbol, so its
+integrators are added twice in that symbol.
 
 Processing of a symbol
 ----------------------
@@ -402,6 +403,11 @@ once, with one record that carries the same figures, whatever the MAC does. The
 integrators keep the user's frequency and delay drift, so the loop goes on
 without a transient.
 
+The taps then hold the record's θ and τ. A MAC that has the modem apply a
+record must, between the modem's last symbol without the change and its first
+with it, write the user's loop state back with θ and τ lowered by the record's
+figures (θ modulo 2^16, τ saturated), Iθ and Iτ unchanged.
+
 Output beats
 ------------
 
@@ -528,15 +534,17 @@ buffered symbols, pending beats and queued records. Configuration registers
 return to their reset values.
 
 Take R0 as the first edge that samples ``rst_n`` high again. ``fft_ready`` is
-low until edge R2 and high after it, so the first input beat is taken at R3.
+low at every edge from E2 to R2 and high after it, so the first input beat is
+taken at R3. With a one-cycle reset R0 is E1, where a beat can still be taken,
+and it is lost.
 The control registers all take their reset values. Data registers (samples,
 taps and sums in flight) may hold any value, which never reaches a port.
 
 A reset of the block alone loses every symbol and packet in flight. The FFT
 source must restart at a symbol start or a packet header, because a payload
-beat offered after reset would be read as a header. The demapper and the MAC
-must drop a symbol or record stream that the reset cut short (the last-beat
-flag never comes). The least
+beat offered after reset would be read as a header. Nothing at the ports marks a
+reset, so the FFT source, the demapper and the MAC must be reset with ``upt`` or
+told of its reset by the chip, and drop what it cut short. The least
 width of ``rst_n`` is one cycle, sampled low at a single edge, and it acts the
 same whether or not the demapper or the MAC is stalling.
 
@@ -544,9 +552,10 @@ Throughput
 ----------
 
 With ``dmp_ready`` and ``mac_ready`` high and input always offered, the block
-sustains a symbol of 238 minislots at most every 1,390 cycles on average, frame
-ends included, whatever the split of minislots among users. The testbench
-reports this figure as ``symbol_cycles``. A frame's last symbol can take a few
+sustains a symbol of 238 minislots at most every 1,390 cycles on average over
+frames of six symbols, each frame end's walk included, whatever the split of
+minislots among users. The testbench reports this figure as
+``symbol_cycles``. A frame's last symbol can take a few
 hundred cycles longer than the others because of its walk, and a configuration
 packet waits for every earlier symbol to finish, so the FFT source must be able
 to hold its output for about one symbol.
@@ -556,7 +565,8 @@ Source requirements
 
 * Every bin from a symbol's first active subcarrier to its last is delivered,
   so k counts frequency. Exclusion bands inside the span are sent as excluded
-  minislots (order 0) or kind 3 subcarriers.
+  minislots (order 0) or kind 3 subcarriers. An exclusion band inside a user's
+  grant is sent as kind 3 subcarriers.
 * Users are numbered 0 to 511 across all 16 channels of the block.
 * Input samples have a magnitude of at most 1 (I^2 + Q^2 ≤ 1), so a rotation
   never saturates.

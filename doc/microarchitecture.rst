@@ -69,12 +69,16 @@ Memories
      - Tap of channel c, minislot m in macro c[1:0] at address {c[3:2], m[7:2]},
        bits [32p+31:32p] with p = m[1:0].
 
-The symbol buffer is never shared: the writer fills buffer 1−b while the passes
-read buffer b. The two swap only when the data pass has ended, every LMS write
-has been taken (``lms_idle``) and the walk, if any, has ended (``walk_done``),
-so the next symbol's pilot pass reads the updated taps and the writer never
-overwrites a map half that the walk still reads. Every other macro sits behind
-one ``upt_memory_arbiter``.
+The writer fills one buffer while the passes read the other. A buffer goes
+back to the writer only when its data pass has ended, every LMS write has been
+taken (``lms_idle``) and the walk, if any, has ended (``walk_done``), so the
+writer never overwrites a map half that the walk still reads. Once the present
+symbol's pilot pass has left the sequencer's queues, the next symbol's pilot
+pass starts in the other buffer, beside the present data pass. It waits for the
+release instead when the present symbol ends a frame, because the walk needs
+the correlator and rewrites states and taps, or when both symbols are on one
+channel, because the next pilot pass must read the taps that the present LMS
+writes. Every other macro sits behind one ``upt_memory_arbiter``.
 
 Each wrapper registers its macro's chip enable, write enable and address. The
 data registers are shared by every macro of a group that would otherwise load
@@ -102,10 +106,11 @@ the row of that pin, beside one macro of its group.
      - the macro's word
 
 A buffer read issued in cycle t reaches the macro pins in t+1, and the macro
-drives the word in t+2, when the sequencer's queue takes it. The word is
-selected by ``read_buffer`` of cycle t+2, which is still the buffer that was
-read, because the passes release a buffer only after every read of it has
-returned.
+drives the word in t+2, when the sequencer's queue takes it. The sequencer gives
+each buffer its own enables and address and takes all four words, so the pilot
+pass can read one buffer in the cycle that the data pass reads the other. Each
+pass selects its words by its own buffer, which holds until every read of that
+pass has returned.
 
 Memory client ports
 ~~~~~~~~~~~~~~~~~~~
@@ -304,8 +309,8 @@ minislot three back in its run. That sum is formed in stage 12, narrowed and wri
 into a three-entry history at the end of stage 13, and read in stage 8, with the
 write of the same cycle forwarded. The correlator therefore lets such a minislot
 leave its queue no earlier than five cycles after the minislot three back, so a
-run passes at most three minislots in five cycles. While the data pass runs, the
-pilot pass gets a buffer cycle only every other cycle anyway. The CORDIC does one
+run passes at most three minislots in five cycles. While the data pass runs in the
+same buffer, the pilot pass gets a buffer cycle only every other cycle anyway. The CORDIC does one
 iteration a stage, and the angles leave 16 cycles after the sums arrive.
 The loop filter holds 12 runs in flight, which was derived as enough for a run
 every 4 cycles (238 one-minislot users) before the CORDIC took one iteration a
@@ -313,7 +318,11 @@ stage. Each run now stays 7 cycles longer, and the figure has not been derived
 again. The workload run still meets its cycle count with it. The loop filter writes
 only the user's half of the word, which the arbiter merges. A run whose user still
 has an update in flight waits for it. Updated states go, in run order, into a seed
-queue from which the data pass takes each run's (θ', τ').
+queue from which the data pass takes each run's (θ', τ'). The queue holds 20
+runs. With fewer, a symbol that ends in many short runs keeps its last
+minislots in the sequencer until its data pass nears the end, and the next
+symbol's pilot pass, which cannot start before they leave, is too late to
+finish a long first run in time.
 
 Data pass and LMS
 -----------------

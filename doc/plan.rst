@@ -80,7 +80,7 @@ macros free for the pilot pass, which reads a minislot's two words together.
      - 952
      - 20
      - 1,240
-   * - one user holds all 238 minislots, as built
+   * - one user holds all 238 minislots, one symbol at a time
      - about 440
      - 952
      - 40
@@ -94,16 +94,29 @@ macros free for the pilot pass, which reads a minislot's two words together.
 The plan took the pilot pass at one minislot a cycle. As built, a run passes at
 most three minislots in five cycles, because each minislot from the fourth on is
 decided against the narrowed sum of the minislot three back (design review R4),
-so a symbol that one user holds whole takes 1,434 cycles. The frame-end walk
-reads each run's state and rotates the tap words of every user whose offset
-crosses its threshold, at most 60 words for a user of 238 minislots. Without a
-rotation it adds about 254 cycles to a frame's last symbol, and with one user's
-60 words about 624. The control unit tests measure full symbols of 1, 2, 17 and
-238 users. On release 1.0's RTL they take 1,459, 1,260, 1,085 and 1,172 cycles
-a symbol over frames of six, so a stream of one-user symbols misses the budget
-by 5%, which stands in ``signoff/pending``. The testbench measures the mean
-cycles per symbol on its sustained workload as ``symbol_cycles``, which is
-1,245.
+so a symbol that one user holds whole leads its data pass by about 440 cycles.
+We hide that lead behind the data pass before it: once a symbol's pilot pass has
+left the sequencer, the next symbol's pilot pass starts in the other buffer. A
+buffer then holds a symbol from its first input beat to its release, through the
+write (953 cycles), the pilot lead and the data pass with its drain (about 993),
+so two symbols take about 953 + 440 + 993 = 2,386 cycles, or 1,193 each. A
+long run behind many short ones needs the seed queue to hold enough runs, so
+that the short runs of one symbol do not hold up the next symbol's pilot pass
+(20 runs, with the 12 runs that the loop filter holds, keep every measured
+split under 1,300 cycles, and each run costs 32 flops in a frozen outline).
+
+The frame-end walk reads each run's state and rotates the tap words of every
+user whose offset crosses its threshold, at most 60 words for a user of 238
+minislots. It adds about 254 cycles to a frame's last symbol, and about 624 with
+one user's 60 words. The next symbol's pilot pass waits for the walk, because
+the walk needs the correlator and may rewrite the states and taps that the pass
+reads, and so does a symbol on the same channel as the one before it, because
+its pilot pass reads the taps that the earlier LMS writes. A stream of
+one-user symbols of one channel therefore stays at 1,475 cycles, which stands
+in ``signoff/pending``. The control unit tests measure 238-minislot symbols over
+frames of six, and the testbench measures the mean cycles per symbol on its
+sustained workload as ``symbol_cycles``. Both are given in the verification
+plan (Throughput).
 
 Lane pipeline and the fine phase loop
 -------------------------------------

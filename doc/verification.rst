@@ -130,16 +130,115 @@ are included. The figure is printed only by runs in which all three ports are
 steady, and ``workload`` is the only such run.
 
 The workload's users each hold a few minislots. The throughput bench in
-``tests/unit/control`` (``upt_throughput_tb``, run by ``run.sh``) streams full
-symbols of 238 minislots split among 1, 2, 17 or 238 users, with both outputs
-always ready, and holds each to 1,390 cycles. With one user a symbol takes
-1,434 cycles, and 1,688 at a frame end, or 1,459 on average, because within a
-run the pilot pass takes three minislots in five cycles (design review R4) and
-the data pass cannot start before the run's update. This miss stands in
-``signoff/pending``. Two users take 1,260 cycles, 17 users 1,085 and 238 users
-1,172, all on release 1.0's RTL, and 1,458, 1,259, 1,084 and 1,176 on release
-1.1's. ``run.sh`` exits with an error when any of its benches fails or gives no
-result. Its pilot tap bench (``pilot_tap_tb``) checks the tap that each pilot
+``tests/unit/control`` (``upt_throughput_tb``, run by ``run.sh``) measures the
+same figure on full symbols of 238 minislots, split among users in the ways
+listed below. After reset it writes the loop state of all 512 users
+(θ within ±2,000, Iθ within ±50, τ within ±300, Iτ within ±10) and all 4,096
+taps (I from 14,000 to 18,000, Q within ±2,000), drawn from a xorshift
+generator with a fixed seed, and then the thresholds register. The thresholds
+are 0xFFFF_FFFF, so no user ever crosses, or 0 with ``+rotate=1``, so that a
+walk rotates the taps of every user it visits whose phase or delay is not 0.
+Then 56 symbols follow back to back. Symbol i is on channel i mod 16 (channel 0
+with ``+channels=1``) and has its frame-end flag set when i mod 6 is 5. Every minislot has a pilot at
+subcarrier 0, a complementary pilot at subcarrier 4 and data elsewhere, and
+minislot m of symbol i has QAM order 1 + (m + 5i) mod 12. Both parts of every
+sample lie within ±11,585, so its magnitude is at most 0.5. ``fft_valid`` is
+high whenever a beat is pending, and both ready inputs are always high.
+
+The users of channel c are numbered from 32c, modulo 512. An opening run of
+``+first=N`` minislots belongs to user 0, and the remaining minislots are split
+into ``+users=N`` runs of equal length (to within one minislot). After an
+opening run the other runs take users 1 to 31 in turn, so when 38 one-minislot
+runs follow an opening run of 200, users 1 to 7 each have a second run in the
+symbol. The MAC must not send such a symbol (interface specification, Runs),
+but its result is defined, and the row keeps the case that it measures. In every
+other split each user has at most one run a symbol. With 238 runs the numbers
+go past the channel's own 32 users, so neighbouring channels share users.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - runs of each symbol
+     - ``symbol_cycles``
+     - ordinary spacing
+     - spacing after a frame end
+   * - ``+users=1``
+     - one user holds all 238 minislots
+     - 1,240.3
+     - 1,151.0
+     - 1,687
+   * - ``+users=1 +rotate=1``
+     - the same, with every walk rotating the user's 60 tap words
+     - 1,301.7
+     - 1,151.0
+     - 2,055
+   * - ``+first=237 +users=1``
+     - a run of 237 minislots, then one of 1
+     - 1,238.8
+     - 1,149.8
+     - 1,684
+   * - ``+first=1 +users=1``
+     - a run of 1 minislot, then one of 237
+     - 1,237.7
+     - 1,148.8
+     - 1,682
+   * - ``+first=200 +users=38``
+     - a run of 200 minislots, then 38 one-minislot runs
+     - 1,285.8
+     - 1,213.0
+     - 1,650
+   * - ``+users=2``
+     - two runs of 119 minislots
+     - 1,140.8
+     - 1,071.4
+     - 1,488
+   * - ``+users=17``
+     - 17 runs of 14 minislots
+     - 1,053.5
+     - 1,001.6
+     - 1,313
+   * - ``+users=238``
+     - 238 one-minislot runs
+     - 1,142.2
+     - 1,057.8
+     - 1,564
+   * - ``+users=1 +channels=1``
+     - one user holds all 238 minislots, every symbol on channel 0
+     - 1,475.3 (fails)
+     - 1,433.0
+     - 1,687
+
+The figures are those of the RTL of release 1.2. Every row but the last meets
+1,390 cycles. The next symbol's pilot pass overlaps the data pass before it only
+when the two symbols are on different channels, so the row with every symbol on
+channel 0 stays at 1,475.3, and it stands in ``signoff/pending``. On release
+1.1's RTL the first five rows and the last failed, at 1,475.3, 1,536.7, 1,472.3,
+1,470.3, 1,415.8 and 1,475.3.
+
+Let t(i) be the edge at which the last beat of symbol i is taken, counting
+symbols from 0. The bench prints ``FIGURE symbol_cycles N`` with N =
+(t(54) − t(6)) / 48 to one decimal. The window holds eight frame-end symbols
+(11 to 53) and the walk that follows each of them, so it counts whole frames of
+six. The bench also prints every spacing t(i) − t(i−1) for i from 7 to 54, and
+the means of the 40 ordinary spacings and of the 8 that follow a frame-end
+symbol, whose walk they contain.
+
+Every beat's user, QAM order and last-beat flag is checked against the split.
+A row prints ``THROUGHPUT PASS`` only when all 56 symbols and 53,312 beats came
+out with no error, nothing more arrived in the 2,000 cycles after the last
+symbol, no record was sent unless the thresholds are 0, and the figure is at
+most 1,390. Otherwise it prints ``THROUGHPUT FAIL``, and it prints no figure
+when a symbol or beat is missing or extra. A run stops after 250,000 cycles,
+or after 20,000 cycles without an output beat. The bench was seen to fail with
+one input beat left out of symbol 30 (symbol 31 was lost) and with one output
+beat ignored by its monitor.
+
+``run.sh`` runs every row, writes each row's full output to its output folder
+and exits with an error when any of its benches fails or gives no result. It
+therefore ends with an error on release 1.2, for the channel 0 row alone. The
+output folder is ``build/control``, or the folder named by ``CONTROL_OUT``.
+Its pilot tap bench (``pilot_tap_tb``) checks the tap that each pilot
 carries but not the samples, and it passed with the symbol buffer's words one
 cycle late, so the buffer's read timing rests on the testbench's bit-exact
 results.
