@@ -147,6 +147,7 @@ module upt_pass_sequencer (
   reg  [3:0]  pilot_channel;
   reg  [7:0]  pilot_last_minislot;
   wire        pilot_drained;
+  wire        pilot_finished;
 
   wire start = (phase == IDLE) & buffer_full[read_select] & config_idle & (pilot_ahead | ~pilot_running);
   wire pilot_early = ((phase == PASSES) | (phase == DRAIN)) & ~pilot_ahead & ~pilot_running
@@ -480,7 +481,7 @@ module upt_pass_sequencer (
   wire [1:0]  pilot_tap_count;
   wire        pilot_tap_taken = pilot_tap_req_valid & pilot_tap_req_ready;
 
-  assign pilot_tap_req_valid = pilot_running & (pilot_tap_read <= {1'b0, pilot_last_tap_word})
+  assign pilot_tap_req_valid = pilot_running & ~pilot_finished & (pilot_tap_read <= {1'b0, pilot_last_tap_word})
                              & (({1'b0, pilot_tap_count} + {1'b0, pilot_tap_outstanding}) < 3'd2);
   assign pilot_tap_req_address = {pilot_channel[1:0], pilot_channel[3:2], pilot_tap_read[5:0]};
 
@@ -589,7 +590,8 @@ module upt_pass_sequencer (
   assign pilot_polarity = channel_polarity;
 
   // Nothing of the pass is left in our queues or in flight
-  assign pilot_drained = pilot_done & ~|pilot_read_stage & pilot_head_empty
+  assign pilot_finished = pilot_done & ~|pilot_read_stage & pilot_head_empty;
+  assign pilot_drained = pilot_finished
                        & (pilot_tap_outstanding == 2'd0) & (pilot_map_inflight == 3'd0);
 
   // Data pass entries and seeds
