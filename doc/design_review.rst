@@ -732,3 +732,56 @@ row A16 from its first full run (run record "Release 1.1").
        buffers to SL and 28 hold buffers on tap SRAM inputs; routed timing
        +3.9 ps setup and +2.1 ps hold.
      - sign-off slack and clocks of ``release_1_1``
+
+Overlapped pilot pass review (release 1.2)
+------------------------------------------
+
+Release 1.2 lets the next symbol's pilot pass run in the other buffer beside
+the present data pass, and deepens the seed queue to 20 runs. The change was
+read against the specification's processing order and worked through by
+simulation against the model: 60 random cases of 14 symbols on four channels
+(symbols of 1 to 256 minislots, excluded minislots anywhere, repeated users,
+users shared between channels, same-channel pairs, frame ends, readback and
+state writes between symbols), resets of 1 and 3 cycles in the middle of an
+overlapped pair, frame ends on either symbol of a pair, a filled seed queue,
+and 72 symbols whose live minislots end early, each under steady, random and
+burst port timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A register write, then a 9-minislot symbol on channel 0 whose minislots
+       5 to 8 are excluded, then a 2-minislot symbol on channel 1. The first
+       pilot pass was judged drained in the cycle in which it still asked for
+       tap word 2, which no live minislot used. The next pass started one cycle
+       later, reset its tap queue and took the late word as its word 0, so
+       channel 1's minislot 0 was equalized with channel 0's tap and output
+       beat 1,236 differed from the model. With a one-minislot second symbol
+       the surplus response wrapped the outstanding count and the block hung.
+       18 of the 72 early-ending geometries failed.
+     - high
+     - Tap reads stop once the pass's last minislot has left the sequencer,
+       and the drain waits for the reads already issued. Every case above then
+       passes.
+     - ``+case=pilot_tail`` (fails on the RTL before the fix)
+   * - P2
+     - The plan claimed that 20 seeds keep every measured split under 1,300
+       cycles, but 200 + 38 runs with rotating walks take 1,373.2.
+     - low
+     - The plan gives the measured figure.
+     - control unit tests, throughput
+   * - P3
+     - Symbols of one channel back to back: the next pilot pass must read the
+       taps that the present LMS writes, so it waits for the release, and a
+       stream of one-user symbols on one channel takes 1,475.3 cycles a symbol.
+     - medium
+     - None in release 1.2. The requirements' 16 channels interleave, and the
+       miss stands in ``signoff/pending``.
+     - control unit tests, ``+users=1 +channels=1``

@@ -102,8 +102,9 @@ write (953 cycles), the pilot lead and the data pass with its drain (about 993),
 so two symbols take about 953 + 440 + 993 = 2,386 cycles, or 1,193 each. A
 long run behind many short ones needs the seed queue to hold enough runs, so
 that the short runs of one symbol do not hold up the next symbol's pilot pass
-(20 runs, with the 12 runs that the loop filter holds, keep every measured
-split under 1,300 cycles, and each run costs 32 flops in a frozen outline).
+(20 runs, with the 12 that the loop filter holds, and each costs 32 flops in a
+frozen outline). The closest measured split is a run of 200 minislots and 38
+one-minislot runs with every walk rotating, at 1,373.2 cycles a symbol.
 
 The frame-end walk reads each run's state and rotates the tap words of every
 user whose offset crosses its threshold, at most 60 words for a user of 238

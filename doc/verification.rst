@@ -188,6 +188,11 @@ go past the channel's own 32 users, so neighbouring channels share users.
      - 1,285.8
      - 1,213.0
      - 1,650
+   * - ``+first=200 +users=38 +rotate=1``
+     - the same, with every walk rotating
+     - 1,373.2
+     - 1,213.0
+     - 2,174
    * - ``+users=2``
      - two runs of 119 minislots
      - 1,140.8
@@ -210,7 +215,7 @@ go past the channel's own 32 users, so neighbouring channels share users.
      - 1,687
 
 The figures are those of the RTL of release 1.2. Every row but the last meets
-1,390 cycles. The next symbol's pilot pass overlaps the data pass before it only
+1,390 cycles, the closest being 200 + 38 runs with rotating walks, at 1,373.2. The next symbol's pilot pass overlaps the data pass before it only
 when the two symbols are on different channels, so the row with every symbol on
 channel 0 stays at 1,475.3, and it stands in ``signoff/pending``. On release
 1.1's RTL the first five rows and the last failed, at 1,475.3, 1,536.7, 1,472.3,
@@ -300,6 +305,14 @@ Runs
    * - ``+case=word_sharing +fft=random +dmp=bursts +seed=7``
      - shared words again, with gaps in the input and long stalls
      - R2, R5
+   * - ``+case=pilot_tail``
+     - a pilot pass that starts beside the data pass of a symbol whose live
+       minislots end before its last minislot, after a register write and with
+       a one-minislot symbol
+     - P1
+   * - ``+case=pilot_tail +dmp=random +mac=random +seed=8``
+     - the same with both outputs stalling at random
+     - P1
 
 Results
 -------

@@ -1100,8 +1100,42 @@ def orders():
     return case
 
 
+def pilot_tail():
+    # Symbols whose live minislots end a tap word or more before their last
+    # minislot, each followed by a short symbol of another channel, whose pilot
+    # pass starts while the first one's data pass runs. The excluded tail lets
+    # the pilot pass ask for tap words that no minislot uses.
+    case = Case("pilot_tail", 10011)
+    rng = case.rng
+    pattern = fixed_pattern([1, 0, 0, 0, 2, 0, 0, 0])
+    users = {1: 0, 2: 1, 3: 0}
+    for channel in (0, 1):
+        case.add_channel(channel, pattern)
+    for user, channel in users.items():
+        case.add_user(user, channel, 4, rng.uniform(-3000, 3000), rng.uniform(-5, 5), rng.uniform(-200, 200))
+    case.configure_polarity([0, 1])
+    for channel in (0, 1):
+        case.configure_taps(channel, 0, 256)
+    case.configure_states(sorted(users))
+
+    def tail(live, total):
+        return [Slot(1, 4) if m < live else Slot(7, 0) for m in range(total)]
+
+    case.symbol(0, [Slot(3, 6) for _ in range(200)])
+    case.symbol(1, [Slot(2, 4) for _ in range(100)])
+    case.write(model.TARGET_REGISTERS, 1, [0x1000_2000])
+    case.symbol(0, tail(5, 9))
+    case.symbol(1, [Slot(2, 4) for _ in range(2)])
+    case.symbol(0, tail(5, 9))
+    case.symbol(1, [Slot(2, 4)])
+    case.symbol(0, tail(6, 15))
+    case.symbol(1, [Slot(2, 4) for _ in range(3)])
+    case.symbol(0, [Slot(3, 6) for _ in range(40)])
+    return case
+
+
 CASE_BUILDERS = (workload, word_sharing, short_runs, frame_end_config, reset_mid, reset_stall,
-                 record_backlog, config_readback, fine_loop, orders)
+                 record_backlog, config_readback, fine_loop, orders, pilot_tail)
 
 
 # Files

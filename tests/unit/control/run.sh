@@ -33,9 +33,11 @@ for width in 1 3; do
 done
 
 # Throughput rows: one user, the same with every walk rotating, a long run last,
-# first, or beside 38 short ones, equal runs, and every symbol on channel 0
+# first, or beside 38 short ones (also with rotating walks), equal runs, and
+# every symbol on channel 0
 for row in "+users=1" "+users=1 +rotate=1" "+first=237 +users=1" "+first=1 +users=1" \
-  "+first=200 +users=38" "+users=2" "+users=17" "+users=238" "+users=1 +channels=1"; do
+  "+first=200 +users=38" "+first=200 +users=38 +rotate=1" "+users=2" "+users=17" "+users=238" \
+  "+users=1 +channels=1"; do
   name=$(echo $row | tr -d "+" | tr " =" "_-")
   $out/upt_throughput_tb/Vupt_throughput_tb $row > $out/throughput_$name.log
   grep -e "opening run" -e "stopped at" -e "spacing" -e "no figure" -e "FIGURE" -e "THROUGHPUT" $out/throughput_$name.log | tee -a $results
@@ -58,4 +60,4 @@ done
 passed=$(grep -c "PASS" $results || true)
 failed=$(grep -c "FAIL" $results || true)
 echo "control unit tests: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
