@@ -13,7 +13,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .PHONY: synth floorplan pdn gplace place cts groute droute eco eco_hold final signoff project-checks check-floorplan count-vt \
   bumps bump-sources clock-report check-layout scan-sim four-state clean-flow ci \
-  gplace-checks-fail ci-function ci-flow ci-early ci-floorplan ci-layout ci-gplace-checks ci-scan
+  gplace-checks-fail ci-function ci-flow ci-early ci-floorplan ci-layout ci-gplace-checks ci-scan ci-control
 
 # stage inputs: files, and the settings that each stage reads
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
@@ -255,7 +255,7 @@ ci:
 	python3 model/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- rtl/upt_sine_table.v tests/cases
 	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) -j5 --output-sync ci-early ci-floorplan ci-layout ci-gplace-checks ci-scan
+	$(MAKE) -j6 --output-sync ci-early ci-floorplan ci-layout ci-gplace-checks ci-scan ci-control
 	CYCLES=400 scripts/four_state_sim.sh
 
 ci-function:
@@ -281,6 +281,10 @@ ci-gplace-checks:
 
 ci-scan:
 	$(MAKE) scan-sim LAYOUT_DB=$(CI_DB) THREADS=$(CI_HALF)
+
+# control unit tests, the throughput rows among them
+ci-control:
+	CONTROL_OUT=$(CI_OUT)/control sh tests/unit/control/run.sh
 
 # hand-off views for chip integration
 include flow/handoff.mk

@@ -770,7 +770,8 @@ burst port timing.
      - Tap reads stop once the pass's last minislot has left the sequencer,
        and the drain waits for the reads already issued. Every case above then
        passes.
-     - ``+case=pilot_tail`` (fails on the RTL before the fix)
+     - case ``pilot_tail`` in the control unit tests (stalls on the RTL
+       before the fix)
    * - P2
      - The plan claimed that 20 seeds keep every measured split under 1,300
        cycles, but 200 + 38 runs with rotating walks take 1,373.2.

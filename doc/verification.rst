@@ -240,9 +240,19 @@ one input beat left out of symbol 30 (symbol 31 was lost) and with one output
 beat ignored by its monitor.
 
 ``run.sh`` runs every row, writes each row's full output to its output folder
-and exits with an error when any of its benches fails or gives no result. It
-therefore ends with an error on release 1.2, for the channel 0 row alone. The
-output folder is ``build/control``, or the folder named by ``CONTROL_OUT``.
+and exits with an error when any of its benches fails or gives no result. A row
+named in ``tests/unit/control/listed_misses`` must fail instead, with the miss
+that ``signoff/pending`` lists, and the script fails if it passes. On release
+1.2 that is the channel 0 row alone. ``make ci`` runs the script. The output
+folder is ``build/control``, or the folder named by ``CONTROL_OUT``.
+
+The script also replays every case folder on the RTL (``upt_case_dump_tb``,
+with both outputs always ready) and compares every beat and record bit for bit
+with the model's files. A replay in which nothing moves on any port for 20,000
+cycles stops, and its missing beats fail the comparison. ``pilot_tail`` is a
+case of this replay only, because the testbench's runs and cases are locked.
+On the sequencer before its stale tap word was fixed it stalled after 4 of its
+9 symbols.
 Its pilot tap bench (``pilot_tap_tb``) checks the tap that each pilot
 carries but not the samples, and it passed with the symbol buffer's words one
 cycle late, so the buffer's read timing rests on the testbench's bit-exact
@@ -305,14 +315,6 @@ Runs
    * - ``+case=word_sharing +fft=random +dmp=bursts +seed=7``
      - shared words again, with gaps in the input and long stalls
      - R2, R5
-   * - ``+case=pilot_tail``
-     - a pilot pass that starts beside the data pass of a symbol whose live
-       minislots end before its last minislot, after a register write and with
-       a one-minislot symbol
-     - P1
-   * - ``+case=pilot_tail +dmp=random +mac=random +seed=8``
-     - the same with both outputs stalling at random
-     - P1
 
 Results
 -------

@@ -40,10 +40,20 @@ for row in "+users=1" "+users=1 +rotate=1" "+first=237 +users=1" "+first=1 +user
   "+users=1 +channels=1"; do
   name=$(echo $row | tr -d "+" | tr " =" "_-")
   $out/upt_throughput_tb/Vupt_throughput_tb $row > $out/throughput_$name.log
-  grep -e "opening run" -e "stopped at" -e "spacing" -e "no figure" -e "FIGURE" -e "THROUGHPUT" $out/throughput_$name.log | tee -a $results
+  grep -e "opening run" -e "stopped at" -e "spacing" -e "no figure" -e "FIGURE" $out/throughput_$name.log
+  # A listed miss must still fail, and counts as a pass of this script only then
+  verdict=$(grep -e "THROUGHPUT PASS" -e "THROUGHPUT FAIL" $out/throughput_$name.log || echo "THROUGHPUT FAIL (no result)")
+  if grep -q "^$name " $here/listed_misses; then
+    case $verdict in
+      "THROUGHPUT FAIL") echo "LISTED MISS PASS $name: fails as listed" ;;
+      *) echo "LISTED MISS FAIL $name: listed as a miss but gave $verdict" ;;
+    esac
+  else
+    echo "$verdict"
+  fi | tee -a $results
 done
 
-# Case folders, compared on the fields that the control units decide.
+# Case folders, compared bit for bit with the model's files.
 # The dump bench and the compare script use build/control below the working
 # folder, so both run in a folder of their own under the output folder.
 $build --top-module upt_case_dump_tb -Mdir $out/upt_case_dump_tb $here/upt_case_dump_tb.v $models rtl/*.v $kit_cells \
@@ -52,12 +62,12 @@ mkdir -p $out/cases/build/control
 for folder in tests/cases/*/; do
   [ -f ${folder}input.hex ] || continue
   echo "$(basename $folder):"
-  (cd $out/cases && $out/upt_case_dump_tb/Vupt_case_dump_tb +case=$root/${folder%/}) | grep "case done"
-  (cd $out/cases && python3 $root/$here/compare_case.py $root/${folder%/}) | tail -3 | tee -a $results || true
+  (cd $out/cases && $out/upt_case_dump_tb/Vupt_case_dump_tb +case=$root/${folder%/}) | grep -e "case done" -e "case stalled"
+  (cd $out/cases && python3 $root/$here/compare_case.py $root/${folder%/} --exact) | tail -3 | tee -a $results || true
 done
 
 # Every bench ends on a PASS or FAIL line, and a missing one counts as a failure.
 passed=$(grep -c "PASS" $results || true)
 failed=$(grep -c "FAIL" $results || true)
 echo "control unit tests: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 26 ]

@@ -39,6 +39,7 @@ module upt_case_dump_tb;
   reg [1023:0] folder;
   integer     line = 0;
   integer     idle = 0;
+  integer     quiet = 0;
   integer     cycle = 0;
   integer     segment = 0;
   integer     output_segment = 0;
@@ -113,6 +114,18 @@ module upt_case_dump_tb;
       idle <= 0;
     end else begin
       idle <= idle + 1;
+    end
+    // A block that stops moving ends the run too, and its missing beats fail the comparison
+    if ((fft_valid & fft_ready) | dmp_valid | mac_valid) begin
+      quiet <= 0;
+    end else begin
+      quiet <= quiet + 1;
+    end
+    if (quiet > 20000) begin
+      $display("case stalled at cycle %0d after %0d input lines, %0d symbols", cycle, line, symbol_ends);
+      $fclose(beats_file);
+      $fclose(records_file);
+      $finish;
     end
     if (idle > 3000) begin
       $display("case done at cycle %0d, %0d input lines, %0d symbols, %0d cycles a symbol after the first",
