@@ -268,6 +268,12 @@ Release 1.1 is a new RTL freeze, after the area recovery below. Its RTL
 at 3:2 gives for it is fixed for release 1.1 and never grows. It is also the
 outline that the sign-off configuration holds to 55,000 um2.
 
+Release 1.2 keeps that outline. Its RTL (commit b650e05) adds the overlapped
+pilot pass and a seed queue of 20 runs (Throughput above), synthesizes to
+137,922 cells and fills the frozen core to 56.88% at the start. The floorplan
+accepts a netlist that starts within a point of 56%, the floorplan check's
+tolerance, and stops any other.
+
 .. list-table::
    :header-rows: 1
 

@@ -11,6 +11,15 @@ block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 
 ![Routed layout of release 1.1's final database (run `release_1_1`, flow of commit ca53b10, the same layout as `release_1_1_clean`'s; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
 
+Release 1.2 changes the pass sequencer so that every split of a
+238-minislot symbol among users meets 1,390 cycles a symbol (control unit
+tests, RTL of commit b650e05; every testbench run bit-exact). Its layout run
+`release_1_2`, one `make signoff THREADS=8 SIGNOFF_JOBS=11
+SIGNOFF_FLAGS=--record` from a clean clone of b650e05 and an empty build
+folder, had passed global route (setup +1.7 ps, hold +4.0 ps, no overflow) and
+was in detailed routing when this was written, so release 1.2 is not signed
+off yet. The signed-off layout is release 1.1's, of the RTL before this change.
+
 Release 1.1 is signed off: **SIGNOFF PASS** with 29 checks passed and the
 project's own checks passing, on a die of 285.930 by 192.240 um (54,967 um2,
 10.3% smaller than release 1.0's and under the 55,000 um2 goal), with every
@@ -38,8 +47,15 @@ the same run, and the hand-off views were built from its final database and
 passed their check. Release 1.0 stays buildable from its commit.
 
 `signoff/pending` holds one row of the project's own, no sign-off item: a
-stream of symbols that each belong to one user takes 1,459 cycles a symbol
-against 1,390 (control unit tests), on release 1.0's RTL and on release 1.1's.
+stream of one-user symbols that are all on one channel takes 1,475.3 cycles a
+symbol against 1,390 (control unit tests, row `+users=1 +channels=1`), because
+a symbol's pilot pass runs beside the data pass before it only when the two
+symbols are on different channels. Every split of a 238-minislot symbol among
+users, with the channels interleaved as the requirements' 16 channels give
+them, meets the figure on release 1.2's RTL (worst 1,373.2, a run of 200
+minislots and 38 one-minislot runs with every walk rotating). On release 1.1's
+RTL one-user symbols took 1,475.3, and 1,536.7 with rotating walks, and splits
+with a long run first, last or alone missed too.
 
 ## RTL freeze
 
@@ -61,6 +77,14 @@ strengths wherever a larger size exists, the lanes' slicers excepted. Its
 134,746-cell netlist gives a core of 281.610 by 187.920 um (52,920 um2) at 56%
 and 3:2, and a die of 285.930 by 192.240 um (54,967 um2), against the goal of
 55,000 um2. The outline never grows.
+
+Release 1.2's RTL is that of commit b650e05. It changes the pass sequencer
+(the next symbol's pilot pass runs in the other buffer beside the present data
+pass, and each buffer's macros get their own enables and address) and the loop
+filter's seed queue (20 runs instead of 2), for throughput (plan, section
+Throughput; design review rows P1 to P3). Its 137,922-cell netlist (18,472
+flops against 17,869) keeps release 1.1's outline and starts at 56.88%
+utilization, within the floorplan check's point of 56%.
 
 ## Targets and results
 
@@ -139,8 +163,8 @@ generators, and runs the sign-off command on the RTL (`lock`, `design`,
 `bench`, `coverage`, `mutants`) beside the flow through global placement.
 On that database it then runs the early sign-off, the floorplan, scan and
 layout checks, the placement checks' failing-input test and a scan shift
-through all eight chains side by side, and last the four-state simulation for
-400 cycles. Other targets:
+through all eight chains side by side with the control unit tests, and last
+the four-state simulation for 400 cycles. Other targets:
 
 | command | does |
 |---|---|
@@ -153,6 +177,7 @@ through all eight chains side by side, and last the four-state simulation for
 | `make slice-plan` | writes `doc/slice_plan.csv` from the slice plan and a DEF |
 | `make bump-sources` | writes the bump feed points for IR analysis from the power grid into `signoff/upt.bumps.toml` |
 | `python3 model/gen_cases.py` | regenerates the testbench cases from the reference model |
+| `sh tests/unit/control/run.sh` | the control unit tests: arbiter, pilot taps, smoke, reset, the throughput rows over frames of six, and a bit-exact replay of every case folder; a row listed in `tests/unit/control/listed_misses` must fail as listed |
 
 `THREADS` (default 4) pins the thread count of every run, except the
 detailed router, which runs at `DROUTE_THREADS` (8). `make signoff` runs the
@@ -160,8 +185,9 @@ sign-off command with `SIGNOFF_JOBS` (default `THREADS`) jobs and, beside it,
 the project's checks at `CHECK_THREADS` (4); release 1.0 used
 `make signoff THREADS=8 SIGNOFF_JOBS=11`, 3 h 48 min in all, and release 1.1
 the same (3 h 45 min for its first run). The last CI pass
-took 11 min 13 s at 8 threads on commit 889d5f9, against an aim of about 20
-minutes; synthesis, the power grid and global placement are most of it.
+took 11 min 41 s at 6 threads on commit 6224df6, from a fresh clone with an
+empty HOME while a layout run held 8 other threads, against an aim of about
+20 minutes; synthesis, the power grid and global placement are most of it.
 The timing ECO (`make
 eco`, on by default) swaps cells between threshold flavours on the routed
 database, which leaves every pin and wire in place, so it needs no new route:
