@@ -188,6 +188,11 @@ proc slew_violators {} {
                 if {![llength $pin]} {
                     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
                 }
+                # An output port is left to the hold ECO, which sizes its buffer up.
+                if {![llength $pin] && [[ord::get_db_block] findBTerm $name] ne "NULL"} {
+                    puts "eco: port $name over the slew limit at $corner, left to the hold ECO"
+                    continue
+                }
                 if {![llength $pin]} {
                     error "eco: slew report line not read: $line"
                 }

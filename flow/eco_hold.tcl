@@ -194,10 +194,53 @@ foreach item $chosen {
 }
 puts "eco_hold: $index hold buffers, $skipped endpoints under the margin left"
 
+# Output ports over the slew limit
+# A port buffer that placement left far from its pin drives the whole wire,
+# and no flavour swap takes enough off its slew, so it is sized up in place,
+# legalized and routed again with the hold buffers.
+set sized {}
+foreach corner {ss ff} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        set bterm [$block findBTerm [lindex $line 0]]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [lsearch -exact $sized $driver] >= 0} {
+            continue
+        }
+        set from [[$driver getMaster] getName]
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$::env(ECO_PORT_BUFFER)] 0]
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        lappend sized $driver
+        puts $report [format "# port %s at %s: %s %s to %s" [$bterm getName] $corner [$driver getName] \
+            $from $::env(ECO_PORT_BUFFER)]
+        puts "eco_hold: port [$bterm getName] over the slew limit at $corner, [$driver getName] from $from to $::env(ECO_PORT_BUFFER)"
+    }
+}
+puts "eco_hold: [llength $sized] port buffers sized up"
+
 # only the new cells move
 set locked {}
 foreach inst [$block getInsts] {
-    if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![string match eco_hold_* [$inst getName]] && [lsearch -exact $sized $inst] < 0
+            && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -173,6 +173,9 @@ export ECO_HOLD_SETUP_FLOOR_PS := 100
 # A port register further than this from the mean clock arrival at SS gets its
 # leaf buffer swapped (5% of the period, sign-off's bar, less 5 ps).
 export ECO_PORT_SKEW_PS := 42
+# An output port over the slew limit after the swaps gets its buffer sized to
+# this, two sizes up from the port buffers' BUFx2.
+export ECO_PORT_BUFFER := BUFx4_ASAP7_75t_R
 
 # finishing
 # The filler placer wants fillers of every threshold flavour in the rows.
