@@ -197,7 +197,10 @@ puts "eco_hold: $index hold buffers, $skipped endpoints under the margin left"
 # Output ports over the slew limit
 # A port buffer that placement left far from its pin drives the whole wire,
 # and no flavour swap takes enough off its slew, so it is sized up in place,
-# legalized and routed again with the hold buffers.
+# legalized and routed again with the hold buffers. A port has no Liberty
+# limit, so the swap ECO's limit is set here too.
+set slew_target [expr {$::env(LIB_MAX_SLEW_PS) * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+set_max_transition $slew_target [current_design]
 set sized {}
 foreach corner {ss ff} {
     sta::redirect_string_begin
@@ -224,14 +227,17 @@ foreach corner {ss ff} {
         set from [[$driver getMaster] getName]
         replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$::env(ECO_PORT_BUFFER)] 0]
         foreach iterm [$driver getITerms] {
-            if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} {
+            if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
                 lappend nets [[$iterm getNet] getName]
             }
         }
         lappend sized $driver
         puts $report [format "# port %s at %s: %s %s to %s" [$bterm getName] $corner [$driver getName] \
             $from $::env(ECO_PORT_BUFFER)]
-        puts "eco_hold: port [$bterm getName] over the slew limit at $corner, [$driver getName] from $from to $::env(ECO_PORT_BUFFER)"
+        set driver_pin [get_pins [$driver getName]/Y]
+        puts [format "eco_hold: port %s over %.1f ps at %s, %s from %s to %s, %.1f ps at its output" \
+            [$bterm getName] $slew_target $corner [$driver getName] $from $::env(ECO_PORT_BUFFER) \
+            [get_property $driver_pin slew_max]]
     }
 }
 puts "eco_hold: [llength $sized] port buffers sized up"
