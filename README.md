@@ -16,9 +16,11 @@ Release 1.2 changes the pass sequencer so that every split of a
 tests, RTL of commit b650e05; every testbench run bit-exact). Its layout run
 `release_1_2`, one `make signoff THREADS=8 SIGNOFF_JOBS=11
 SIGNOFF_FLAGS=--record` from a clean clone of b650e05 and an empty build
-folder, had passed global route (setup +1.7 ps, hold +4.0 ps, no overflow) and
-was in detailed routing when this was written, so release 1.2 is not signed
-off yet. The signed-off layout is release 1.1's, of the RTL before this change.
+folder (stages from the swap ECO on rebuilt at commit 9c5b6b1, which adds the
+output port slew fix of the hold ECO), had passed global route (setup
++1.7 ps, hold +4.0 ps, no overflow), detailed route (0 violations) and the
+swap ECO, and was in its hold ECO when this was written, so release 1.2 is not
+signed off yet. The signed-off layout is release 1.1's, of the RTL before this change.
 
 Release 1.1 is signed off: **SIGNOFF PASS** with 29 checks passed and the
 project's own checks passing, on a die of 285.930 by 192.240 um (54,967 um2,
