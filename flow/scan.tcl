@@ -160,10 +160,6 @@ proc scan_restitch_by_leaf {chains} {
             set net [[$flop findITerm QN] getNet]
         }
         set tail_net $net
-        set tail_loads {}
-        foreach iterm [scan_loads $tail_net] {
-            lappend tail_loads $iterm
-        }
         set tail_port [$block findBTerm "scan_out\[$chain\]"]
 
         # leaves in the order of first meeting
@@ -198,44 +194,35 @@ proc scan_restitch_by_leaf {chains} {
             }
         }
 
-        # the old tail's loads toward scan_out move to the new tail
+        # The port moves to the new tail. Only the port's own buffer (or the
+        # port, when it hangs on the old tail's net) is taken over, because the
+        # old tail's output can also feed logic through the buffers before it.
         if {[lindex $order end] ne [lindex $flops end]} {
-            foreach iterm $tail_loads {
-                if {[[$iterm getMTerm] getName] ne "SI" && [scan_reaches_port $iterm $tail_port]} {
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-            }
-            if {[$tail_net getBTerms] ne "" && [lsearch [$tail_net getBTerms] $tail_port] >= 0} {
+            set port_net [$tail_port getNet]
+            if {$port_net eq $tail_net} {
                 $tail_port disconnect
                 $tail_port connect $net
+            } else {
+                set port_buffer NULL
+                foreach iterm [$port_net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set port_buffer [$iterm getInst]
+                    }
+                }
+                if {$port_buffer eq "NULL" || [llength [$port_net getITerms]] != 1
+                        || [$port_buffer findITerm A] eq "NULL"} {
+                    error "scan: chain $chain: scan_out\[$chain\] has no buffer of its own"
+                }
+                set input [$port_buffer findITerm A]
+                $input disconnect
+                $input connect $net
+                scan_remove_dead $tail_net
             }
         }
         incr moved
         puts "scan: chain $chain of [llength $flops] flops restitched over [dict size $leaves] clock leaves"
     }
     return $moved
-}
-
-# whether an input pin leads to the port through buffers
-proc scan_reaches_port {iterm port} {
-    set inst [$iterm getInst]
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set output [$inst findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            return 0
-        }
-        set net [$output getNet]
-        if {[lsearch [$net getBTerms] $port] >= 0} {
-            return 1
-        }
-        set loads [scan_loads $net]
-        if {[llength $loads] != 1} {
-            return 0
-        }
-        set inst [[lindex $loads 0] getInst]
-    }
-    return 0
 }
 
 # remove buffers that drive nothing, walking forward from a net
