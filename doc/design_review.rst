@@ -786,3 +786,29 @@ burst port timing.
      - None in release 1.2. The requirements' 16 channels interleave, and the
        miss stands in ``signoff/pending``.
      - control unit tests, ``+users=1 +channels=1``
+   * - P4
+     - Run ``release_1_2``: the project's scan shift check failed on chain 6,
+       which forks after 2,309 flops. The clock tree stage restitches each
+       chain in clock-leaf order and moved the old tail's loads toward
+       ``scan_out`` only through nets of one load, but the old tail
+       (``taps[0].sram.chip_enable_q``) fed its logic and the port buffer
+       through one placement buffer, so ``scan_out[6]`` stayed on it and the
+       new tail drove no port.
+     - high
+     - The port's own buffer moves to the new tail (commit 25d5e9f). The
+       tree stage with the fix, run on ``release_1_2``'s placed database,
+       gave eight chains of 2,309 flops, each ending at its port (chain trace
+       only). No layout has been built with it.
+     - scan shift check of the next layout run
+   * - P5
+     - Run ``release_1_2``: port skew 68.2 ps at SS (77.2 ps at FF) against
+       47.05 ps at ``taps[3].sram.chip_enable_q``, with those of ``taps[0]``
+       and ``taps[1]`` also over. These SRAM pin registers end scan chains,
+       so they are port registers, and their leaves sit behind the SRAM clock
+       taps. The hold ECO's leaf swaps reached the fastest flavour at 56.1 to
+       74.1 ps by the flow's arrivals.
+     - high
+     - Open. A chain's tail could be taken from a leaf near the mean arrival
+       when the tree stage restitches, which needs a new layout run from the
+       clock tree.
+     - sign-off clocks

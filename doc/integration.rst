@@ -24,6 +24,11 @@ Its layout and hand-off views are the same as those of the earlier build
 ``release_1_1`` (byte for byte, but for the GDS's write dates), so the figures
 below, read from ``release_1_1``, hold for both runs.
 
+Release 1.2 changes the pass sequencer for throughput on the same outline and
+pins, but its first layout (run ``release_1_2``) is not signed off, so these
+notes describe release 1.1's layout. The interface specification's rules on
+runs, reset and the adjustment records apply to both.
+
 Ports
 -----
 

@@ -87,3 +87,4 @@ trial_1_1c_groute,release 1.1 frozen RTL (134746 cells) with the clock tree fixe
 release_1_1_first,release 1.1 (134746 cells),make signoff from a clean clone of 954592a and an empty build folder (8 threads; 3 h 45 min),3.9,0.0,-7.7,0,0,144979,,SIGNOFF FAIL: hold at FF -7.7 ps on 11 SRAM inputs of taps[1] and taps[3]; port skew 49.6 ps against 47.05 on taps[3].sram.chip_enable_q; 27 checks passed; project checks passed; router peak 40045 MB
 release_1_1,release 1.1 (134746 cells),make signoff at ca53b10 on the build folder of release_1_1_first (stages to the swap ECO up to date; hold ECO to sign-off built; 1 h 18 min),3.9,0.0,2.1,0,0,145007,,SIGNOFF PASS with 29 checks; die 54967 um2; port skew 44.1 ps; TT clock slew 28.2 ps; IR 2.36%; power 102.0 mW (estimate); 3 leaf buffers to SL and 28 hold buffers; hold ECO router peak 39006 MB
 release_1_1_clean,release 1.1 (134746 cells),make signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record from a clean clone of ecada28 and an empty build folder (release 1.1; 4 h 22 min),3.9,0.0,2.1,0,0,145007,,SIGNOFF PASS with 29 checks; project checks passed; final DEF and netlist byte-identical to release_1_1; 82 of 83 sign-off figures equal (RTL simulation time differs); runs/signoff.csv written unchanged; die 54967 um2; router peak 40000 MB (detailed route) and 39088 MB (hold ECO); sign-off 40 min at 11 jobs
+release_1_2,release 1.2 (137922 cells),make signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record from a clean clone of b650e05 and an empty build folder; swap ECO stopped on an output port; continued at a4c5ac7 and 9c5b6b1 from the swap ECO and the hold ECO,9.2,0.0,0.2,0,0,148558,,SIGNOFF FAIL on clocks with 28 checks passed (port skew 68.2 ps at SS and 77.2 ps at FF against 47.05 at taps[3].sram.chip_enable_q); project scan check failed on chain 6 (restitch fork; flow fixed at 25d5e9f); output1140 sized to BUFx4 for mac_data[20] slew; router peak 40678 MB

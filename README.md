@@ -13,14 +13,20 @@ block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 
 Release 1.2 changes the pass sequencer so that every split of a
 238-minislot symbol among users meets 1,390 cycles a symbol (control unit
-tests, RTL of commit b650e05; every testbench run bit-exact). Its layout run
-`release_1_2`, one `make signoff THREADS=8 SIGNOFF_JOBS=11
-SIGNOFF_FLAGS=--record` from a clean clone of b650e05 and an empty build
-folder (stages from the swap ECO on rebuilt at commit 9c5b6b1, which adds the
-output port slew fix of the hold ECO), had passed global route (setup
-+1.7 ps, hold +4.0 ps, no overflow), detailed route (0 violations) and the
-swap ECO, and was in its hold ECO when this was written, so release 1.2 is not
-signed off yet. The signed-off layout is release 1.1's, of the RTL before this change.
+tests, RTL of commit b650e05; every testbench run bit-exact). **It is not
+signed off.** Its layout run `release_1_2` (record `runs/release_1_2.rst`,
+picture `doc/upt_routed_1_2.png`) built every stage to GDS on release 1.1's
+outline, and the sign-off command passed 28 checks (setup +9.181 ps at SS,
+hold +0.188 ps, 0 router violations, routing, DRC, LVS, equivalence,
+gate-level simulation, the bench, IR drop 2.35% and power 104.6 mW, both
+estimates) but failed its clocks check, with port skew of
+68.2 ps at SS and 77.2 ps at FF against 47.05 ps at three SRAM pin registers
+that end scan chains, and the project's scan shift check failed on chain 6,
+which the clock tree stage's restitch left forked. The restitch is fixed at
+commit 25d5e9f and traced on that run's placed database, and the port skew is
+open; both wait for a new layout run from the clock tree. Both stand in
+`signoff/pending`. The signed-off layout is release 1.1's, of the RTL before
+this change.
 
 Release 1.1 is signed off: **SIGNOFF PASS** with 29 checks passed and the
 project's own checks passing, on a die of 285.930 by 192.240 um (54,967 um2,
@@ -37,6 +43,7 @@ ecada28 keeps unchanged), and its sign-off figures are the same. Release 1.0
 |---|---|---|---|---|---|---|---|
 | 1.0 | 19f3e9f | `release_signoff` | 61,246 | 136,116 synthesized, 142,031 final | +2.5 ps | +2.1 ps | SIGNOFF PASS |
 | 1.1 | ecada28 (flow of ca53b10, RTL frozen at c92f75e) | `release_1_1_clean` | 54,967 | 134,746 synthesized, 145,007 final | +3.9 ps | +2.1 ps | SIGNOFF PASS |
+| 1.2 | 9c5b6b1 (RTL of b650e05) | `release_1_2` | 54,967 | 137,922 synthesized, 148,558 final | +9.2 ps | +0.2 ps | SIGNOFF FAIL (clocks: port skew); project scan check failed |
 
 Release 1.0 rests on run `release_signoff`: one `make signoff` from a clean
 checkout of commit 19f3e9f and an empty build folder, on a machine of 48.3 GB
@@ -48,7 +55,8 @@ gatesim, rtl, clocks, ir, power and record. The project's own checks passed in
 the same run, and the hand-off views were built from its final database and
 passed their check. Release 1.0 stays buildable from its commit.
 
-`signoff/pending` holds one row of the project's own, no sign-off item: a
+`signoff/pending` holds two rows for release 1.2's layout (the port skew and
+scan chain 6 above) and one of the project's own, no sign-off item: a
 stream of one-user symbols that are all on one channel takes 1,475.3 cycles a
 symbol against 1,390 (control unit tests, row `+users=1 +channels=1`), because
 a symbol's pilot pass runs beside the data pass before it only when the two
