@@ -195,9 +195,9 @@ sign-off command with `SIGNOFF_JOBS` (default `THREADS`) jobs and, beside it,
 the project's checks at `CHECK_THREADS` (4); release 1.0 used
 `make signoff THREADS=8 SIGNOFF_JOBS=11`, 3 h 48 min in all, and release 1.1
 the same (3 h 45 min for its first run). The last CI pass
-took 11 min 41 s at 6 threads on commit 6224df6, from a fresh clone with an
-empty HOME while a layout run held 8 other threads, against an aim of about
-20 minutes; synthesis, the power grid and global placement are most of it.
+took 8 min 26 s at 8 threads on commit 62e6f86, from a fresh clone with an
+empty HOME and the machine otherwise idle, against an aim of about 20
+minutes; synthesis, the power grid and global placement are most of it.
 The timing ECO (`make
 eco`, on by default) swaps cells between threshold flavours on the routed
 database, which leaves every pin and wire in place, so it needs no new route:
