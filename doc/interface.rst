@@ -554,7 +554,9 @@ Throughput
 With ``dmp_ready`` and ``mac_ready`` high and input always offered, the block
 sustains a symbol of 238 minislots at most every 1,390 cycles on average over
 frames of six symbols, each frame end's walk included, whatever the split of
-minislots among users. The testbench reports this figure as
+minislots among users, when no symbol is on the same channel as the symbol
+before it. Such a symbol starts its pilot pass only when the symbol before it
+is done. The testbench reports this figure as
 ``symbol_cycles``. A frame's last symbol can take a few
 hundred cycles longer than the others because of its walk, and a configuration
 packet waits for every earlier symbol to finish, so the FFT source must be able

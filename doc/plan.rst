@@ -112,10 +112,14 @@ minislots. It adds about 254 cycles to a frame's last symbol, and about 624 with
 one user's 60 words. The next symbol's pilot pass waits for the walk, because
 the walk needs the correlator and may rewrite the states and taps that the pass
 reads, and so does a symbol on the same channel as the one before it, because
-its pilot pass reads the taps that the earlier LMS writes. A stream of
-one-user symbols of one channel therefore stays at 1,475 cycles, which stands
-in ``signoff/pending``. The control unit tests measure 238-minislot symbols over
-frames of six, and the testbench measures the mean cycles per symbol on its
+its pilot pass reads the taps that the earlier LMS writes. The figure of
+1,390 therefore holds when no symbol is on the same channel as the symbol
+before it, as sixteen channels sharing the block give them, and the
+specification (Throughput) says so. Symbols all on one channel miss it: the
+worst of the splits measured, one user holding every minislot with every walk
+rotating the user's taps (register 1 written 0), takes 1,536.7 cycles a symbol
+with all 56 symbols on channel 0. The control unit tests measure 238-minislot
+symbols over frames of six, and the testbench measures the mean cycles per symbol on its
 sustained workload as ``symbol_cycles``. Both are given in the verification
 plan (Throughput).
 

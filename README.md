@@ -12,8 +12,9 @@ block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 ![Routed layout of release 1.1's final database (run `release_1_1`, flow of commit ca53b10, the same layout as `release_1_1_clean`'s; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
 
 Release 1.2 changes the pass sequencer so that every split of a
-238-minislot symbol among users meets 1,390 cycles a symbol (control unit
-tests, RTL of commit b650e05; every testbench run bit-exact). **It is not
+238-minislot symbol among users meets 1,390 cycles a symbol when no symbol is
+on the same channel as the symbol before it (control unit tests, RTL of commit
+b650e05; every testbench run bit-exact). **It is not
 signed off.** Its layout run `release_1_2` (record `runs/release_1_2.rst`,
 picture `doc/upt_routed_1_2.png`) built every stage to GDS on release 1.1's
 outline, and the sign-off command passed 28 checks (setup +9.181 ps at SS,
@@ -56,16 +57,19 @@ the same run, and the hand-off views were built from its final database and
 passed their check. Release 1.0 stays buildable from its commit.
 
 `signoff/pending` holds two rows for release 1.2's layout (the port skew and
-scan chain 6 above) and one of the project's own, no sign-off item: a
-stream of one-user symbols that are all on one channel takes 1,475.3 cycles a
-symbol against 1,390 (control unit tests, row `+users=1 +channels=1`), because
-a symbol's pilot pass runs beside the data pass before it only when the two
-symbols are on different channels. Every split of a 238-minislot symbol among
-users, with the channels interleaved as the requirements' 16 channels give
-them, meets the figure on release 1.2's RTL (worst 1,373.2, a run of 200
-minislots and 38 one-minislot runs with every walk rotating). On release 1.1's
-RTL one-user symbols took 1,475.3, and 1,536.7 with rotating walks, and splits
-with a long run first, last or alone missed too.
+scan chain 6 above) and one of the project's own, no sign-off item. The
+interface specification (Throughput) promises 1,390 cycles a symbol when no
+symbol is on the same channel as the symbol before it, as the requirements'
+16 channels give them, since such a symbol starts its pilot pass only when
+the symbol before it is done. Every split of a 238-minislot symbol among users
+meets it on release 1.2's RTL (worst 1,373.2, a run of 200 minislots and 38
+one-minislot runs with every walk rotating). Symbols all on one channel do not:
+the worst split measured, one user holding every minislot with every walk
+rotating the user's taps (register 1 written 0), takes 1,536.7 cycles a symbol
+with all 56 symbols on channel 0 (control throughput bench, `+users=1
++rotate=1 +channels=1`). On release 1.1's RTL one-user symbols took 1,475.3,
+and 1,536.7 with rotating walks, on interleaved channels too, and splits with a
+long run first, last or alone missed as well.
 
 ## RTL freeze
 
