@@ -283,9 +283,13 @@ foreach sram $srams {
 close $tap_report
 global_connect
 
-# scan chains by clock leaf
-source flow/scan.tcl
-scan_restitch_by_leaf $::env(SCAN_CHAINS)
+# scan chains by clock leaf, with the tail of each chosen by its clock arrival
+# on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+source flow/scan_restitch.tcl
+scan_restitch_by_leaf $::env(SCAN_CHAINS) $::env(SCAN_END_OFFSET_PS)
 
 # legal cells after the tree
 detailed_placement

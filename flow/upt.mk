@@ -70,6 +70,11 @@ export TAP_CELL := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE_UM := 25
 export SCAN_FLOP := SDFHx1_ASAP7_75t_L
 export SCAN_CHAINS := 8
+# Once the tree is built, each chain begins and ends on flops clocked within
+# this of the mean arrival at SS by the tree stage's estimate, so that the
+# registers on scan_in and scan_out keep inside sign-off's port skew of 47 ps
+# when routed.
+export SCAN_END_OFFSET_PS := 15
 
 # power grid
 export PDN_PIN_LAYERS := M8 M9
