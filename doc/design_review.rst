@@ -771,7 +771,8 @@ burst port timing.
        and the drain waits for the reads already issued. Every case above then
        passes.
      - case ``pilot_tail`` in the control unit tests (stalls on the RTL
-       before the fix)
+       before the fix), and the replay bench's assertion that no response
+       comes with none outstanding (fires on the RTL before the fix)
    * - P2
      - The plan claimed that 20 seeds keep every measured split under 1,300
        cycles, but 200 + 38 runs with rotating walks take 1,373.2.

@@ -252,7 +252,12 @@ with the model's files. A replay in which nothing moves on any port for 20,000
 cycles stops, and its missing beats fail the comparison. ``pilot_tail`` is a
 case of this replay only, because the testbench's runs and cases are locked.
 On the sequencer before its stale tap word was fixed it stalled after 4 of its
-9 symbols.
+9 symbols. The replay bench also asserts that every tap and map response
+answers a read that the sequencer counts as outstanding; a response with none
+outstanding ends the replay and prints an ``ASSERTION FAIL`` line, which the
+script counts as a failure. On that same sequencer (commit dc04339) the
+assertion ended ``pilot_tail`` at cycle 3,565 on a pilot tap response, and on
+release 1.2's RTL no case fires it.
 Its pilot tap bench (``pilot_tap_tb``) checks the tap that each pilot
 carries but not the samples, and it passed with the symbol buffer's words one
 cycle late, so the buffer's read timing rests on the testbench's bit-exact

@@ -62,7 +62,10 @@ mkdir -p $out/cases/build/control
 for folder in tests/cases/*/; do
   [ -f ${folder}input.hex ] || continue
   echo "$(basename $folder):"
-  (cd $out/cases && $out/upt_case_dump_tb/Vupt_case_dump_tb +case=$root/${folder%/}) | grep -e "case done" -e "case stalled"
+  (cd $out/cases && $out/upt_case_dump_tb/Vupt_case_dump_tb +case=$root/${folder%/}) > $out/cases/dump.log
+  grep -e "case done" -e "case stalled" $out/cases/dump.log || true
+  # the bench's response assertion fails the case on its own line too
+  grep "ASSERTION FAIL" $out/cases/dump.log | tee -a $results || true
   (cd $out/cases && python3 $root/$here/compare_case.py $root/${folder%/} --exact) | tail -3 | tee -a $results || true
 done
 

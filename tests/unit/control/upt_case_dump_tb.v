@@ -98,6 +98,25 @@ module upt_case_dump_tb;
     end
   end
 
+  // Every tap or map response answers a read that the sequencer counts as
+  // outstanding. A response with none outstanding is a read left over from an
+  // earlier pass, which would be taken as the present pass's word, or wrap the
+  // count and hang the block (design review P1). It ends the run, which the
+  // comparison then fails on its missing beats, and prints a FAIL line.
+  always @(posedge clk) begin
+    if (rst_n & ((dut.sequencer.pilot_tap_rsp_valid & (dut.sequencer.pilot_tap_outstanding == 2'd0))
+               | (dut.sequencer.data_tap_rsp_valid & (dut.sequencer.data_tap_outstanding == 2'd0))
+               | (dut.sequencer.map_rsp_valid & dut.sequencer.map_response_data & (dut.sequencer.data_map_inflight == 2'd0))
+               | (dut.sequencer.map_rsp_valid & ~dut.sequencer.map_response_data & (dut.sequencer.pilot_map_inflight == 3'd0)))) begin
+      $display("ASSERTION FAIL: response with none outstanding at cycle %0d (pilot tap %b, data tap %b, map %b for data %b)",
+               cycle, dut.sequencer.pilot_tap_rsp_valid, dut.sequencer.data_tap_rsp_valid,
+               dut.sequencer.map_rsp_valid, dut.sequencer.map_response_data);
+      $fclose(beats_file);
+      $fclose(records_file);
+      $finish;
+    end
+  end
+
   always @(posedge clk) begin
     if (dmp_valid) begin
       $fwrite(beats_file, "%0d %h\n", output_segment, dmp_data);
