@@ -785,7 +785,9 @@ burst port timing.
        stream of one-user symbols on one channel takes 1,475.3 cycles a symbol.
      - medium
      - None in release 1.2. The requirements' 16 channels interleave, and the
-       miss stands in ``signoff/pending``.
+       interface specification (Throughput) states the condition. The worst
+       split measured on one channel, 1,536.7 cycles with every walk
+       rotating, stands in ``signoff/pending``.
      - control unit tests, ``+users=1 +channels=1``
    * - P4
      - Run ``release_1_2``: the project's scan shift check failed on chain 6,
@@ -799,8 +801,9 @@ burst port timing.
      - The port's own buffer moves to the new tail (commit 25d5e9f). The
        tree stage with the fix, run on ``release_1_2``'s placed database,
        gave eight chains of 2,309 flops, each ending at its port (chain trace
-       only). No layout has been built with it.
-     - scan shift check of the next layout run
+       only). The chain ends are now chosen by clock arrival (P5), and on run
+       ``release_1_2_cts`` the scan shift check passed on all eight chains.
+     - scan shift check
    * - P5
      - Run ``release_1_2``: port skew 68.2 ps at SS (77.2 ps at FF) against
        47.05 ps at ``taps[3].sram.chip_enable_q``, with those of ``taps[0]``
@@ -809,7 +812,20 @@ burst port timing.
        taps. The hold ECO's leaf swaps reached the fastest flavour at 56.1 to
        74.1 ps by the flow's arrivals.
      - high
-     - Open. A chain's tail could be taken from a leaf near the mean arrival
-       when the tree stage restitches, which needs a new layout run from the
-       clock tree.
+     - The tree stage's restitch keeps a head within 15 ps of the mean clock
+       arrival, or takes the flop within it nearest ``scan_in``, and ends each
+       chain on the flop within it, off the head's leaf, nearest ``scan_out``
+       (commit 9380b00). Run ``release_1_2_cts`` gave 19.5 ps at SS and 18.1 ps
+       at FF, with no leaf swap in the hold ECO.
      - sign-off clocks
+   * - P6
+     - Runs ``release_1_2`` and ``release_1_2_cts``: the port buffers that
+       global placement puts at the pins move with the logic in its
+       timing-driven pass. 87 of 263 signal ports have their nearest cell more
+       than 25 um away in x plus y, ``mac_data[20]``'s buffer 141.2 um, so its slew broke
+       the limit after routing.
+     - low
+     - The hold ECO sizes such a buffer up (``ECO_PORT_BUFFER``). Holding the
+       buffers in place through the second global placement needs a new
+       layout run and was not tried.
+     - sign-off electrical and port slack

@@ -3,10 +3,14 @@ Release 1.2
 
 Release 1.2 changes how the pass sequencer schedules symbols, so that the
 block meets 1,390 cycles a symbol for every split of a 238-minislot symbol
-among users, frame ends and their walks included. The outline, pins, power
-grid and SRAM places are release 1.1's. It was built as run ``release_1_2`` by ``make signoff THREADS=8
-SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` in one clone and one build folder, on
-a machine of 15 cores and 48.3 GB with no swap file, in three makes:
+among users, frame ends and their walks included, when no symbol is on the
+same channel as the symbol before it. The outline, pins, power grid and SRAM
+places are release 1.1's. It took two layout runs on a machine of 15 cores and
+48.3 GB with no swap file.
+
+The first, ``release_1_2``, was built by ``make signoff THREADS=8
+SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` in one clone and one build folder, in
+three makes:
 
 - at commit b650e05 from an empty build folder: every stage from synthesis to
   detailed routing was built, and the swap ECO stopped on a slew report line
@@ -18,6 +22,11 @@ a machine of 15 cores and 48.3 GB with no swap file, in three makes:
 - at commit 9c5b6b1, which sets that limit: the swap ECO was up to date, and
   the hold ECO, finishing, the sign-off run and the project's checks were
   built.
+
+It failed sign-off on port skew and the project's scan check on chain 6. The
+second, ``release_1_2_cts``, rebuilt it from the clock tree with the scan chain
+ends chosen by clock arrival, and is signed off: **SIGNOFF PASS** with 29
+checks passed, and every project check passed.
 
 Cause and fix
 -------------
@@ -85,8 +94,8 @@ ports until it set the swap ECO's own, so in the second make it sized nothing.
 Why placement left this one port buffer so far from its pin was not looked
 into.
 
-Stages
-------
+Stages of ``release_1_2``
+-------------------------
 
 =========================  ==========  ==============================================
 stage                      time        result
@@ -112,8 +121,8 @@ finishing                  2:13        148,558 cells, 59.31%
 
 Machine-wide used memory peaked at 40,249 MB (sampled every 30 s).
 
-Results
--------
+Results of ``release_1_2``
+--------------------------
 
 The project's checks: the layout check passed after placement (58.29%), the
 tree (59.05%) and on the final database (59.31%); the clock report passed
@@ -149,22 +158,113 @@ passes: slack (setup +9.181 ps at SS, hold +0.188 ps, both modes), electrical
 (worst slew 301 ps against 320), routing, drc, lvs, equiv, gatesim (24 of 24),
 bench (15 of 15, ``bench_symbol_cycles`` 1171), coverage and mutants.
 
-=========================  ======================  ======================
-figure                     ``release_1_1_clean``   ``release_1_2``
-=========================  ======================  ======================
-setup at SS                +3.911 ps               +9.181 ps
-hold at FF, worst          +2.127 ps               +0.188 ps
-port skew, worst corner    44.1 ps at FF           77.2 ps at FF (fail)
-clock pin slew at TT       28.2 ps                 33.6 ps
-IR drop, worst rail        2.36%                   2.35% on VSS, 1.34% on VDD
-power at TT                102.0 mW                104.6 mW
-cell area                  17,355.4 um2            17,813 um2
-wire                       834,321 um              851,117 um
-synthesized cells          134,746                 137,922
-=========================  ======================  ======================
+Run from the clock tree (``release_1_2_cts``)
+----------------------------------------------
 
-Power and IR drop rest on the SRAMs' typical-only views and are estimates.
+The scan chain ends caused both failures. The tree stage restitches each chain
+leaf by leaf, and in the order of first meeting three chains began or ended on
+the chip-enable registers of ``taps[0]``, ``taps[1]`` and ``taps[3]``. Their
+leaves are 59.4 to 73.9 ps after the mean clock arrival at SS by the tree
+stage's own estimate, so these registers, being on ``scan_in`` and
+``scan_out`` paths, broke the port skew limit, and moving the port to the new
+tail through shared buffers forked chain 6. Commit 9380b00 moves the
+restitch into ``flow/scan_restitch.tcl``, which only the tree stage reads, and
+chooses both ends by clock arrival: a head within ``SCAN_END_OFFSET_PS``
+(15 ps) of the mean stays, otherwise the flop within it nearest ``scan_in``
+takes its place, and the tail is the flop within it, off the head's leaf,
+nearest ``scan_out``. The tree stage's log on this run::
 
-Not done: no layout was built with the restitch fix, the integration notes
-were not restated for this layout, and ``doc/slice_plan.csv`` and
-``runs/signoff.csv`` stay release 1.1's.
+    scan: chain 6: head loop_state.chip_enable_q$_SDFF_PP0_ at +0.5 ps (was loop_state.chip_enable_q$_SDFF_PP0_ at +0.5 ps), tail state_arbiter.history2_data\[127\]$_DFF_P_ at -0.6 ps (was taps\[0\].sram.chip_enable_q$_SDFF_PP0_ at +59.4 ps)
+    scan: chain 7: head correlator.centre_rotator.rotation\[28\]$_DFFE_PP_ at -1.7 ps (was taps\[1\].sram.chip_enable_q$_SDFF_PP0_ at +59.9 ps), tail correlator.centre_rotator.point\[8\]$_DFFE_PP_ at -1.9 ps (was taps\[3\].sram.chip_enable_q$_SDFF_PP0_ at +73.9 ps)
+
+Every new end lies within 9.5 ps of the mean. Chain 7's new head and tail
+stand 96.3 and 110.6 um from their ports, since no flop within 15 ps of the
+mean lies nearer, and the later repair buffers those wires.
+
+Stages of ``release_1_2_cts``
+-----------------------------
+
+The stages up to placement were taken from ``release_1_2``'s build folder.
+Their inputs at commit 9380b00 differ from b650e05's only in the procedures
+that moved to ``flow/scan_restitch.tcl``, so their stamps were written by
+``make place OPENROAD=true``, which marks a stage done without running it.
+A fresh ``make place THREADS=8`` from a clean clone of 9380b00 and an empty
+build folder then gave the same synthesized netlist, floorplan, grid, placed
+databases and stamps, byte for byte. ``make signoff THREADS=8
+SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` then built every stage from the clock
+tree with the flow of 9380b00 and ran sign-off and the project's checks at
+commit 4086d28, which adds only a control unit test assertion to it.
+
+=========================  ==========  ==============================================
+stage                      time        result
+=========================  ==========  ==============================================
+clock tree                 6:42        setup +11.1 ps, hold +1.8 ps, 607 hold buffers
+global route               46:53       setup -10.6 ps (one endpoint), hold +4.0 ps;
+                                       overflow 0 at 21.69% usage, 1,067,917 um
+detailed route             1:08:04     0 violations, 852,411 um, 1,533,462 vias;
+                                       routed timing +14.3 ps, hold -7.4 ps; router
+                                       peak 39,750 MB (jemalloc)
+timing ECO (swaps)         4:24        23 swaps for hold; +14.3 ps, hold +2.1 ps
+hold ECO                   33:28       no port register over 42 ps, no hold buffer,
+                                       ``output1140`` to BUFx4; 0 violations,
+                                       852,412 um; +14.7 ps, hold +2.2 ps; router
+                                       peak 38,777 MB
+finishing                  1:20        148,548 cells, 59.31%
+=========================  ==========  ==============================================
+
+The worst hold path after routing, -7.4 ps, entered ``taps[1].sram.chip_enable_q``
+through its scan input, the hop that had been chain 7's head; the swap ECO
+took it to +3.1 ps with two buffer swaps.
+
+Results of ``release_1_2_cts``
+------------------------------
+
+The sign-off command gave **SIGNOFF PASS**: 29 checks passed, and frozen,
+antenna, levels, faults and record had nothing to judge (``--record`` wrote
+this run's figures into ``runs/signoff.csv``). Its clocks check::
+
+    pass port_skew/func/SS/clk: 0.019524 ns (at most 0.04705), output_stage.out_data_q[53]$_DFFE_PP_/CLK at 0.3544, mean 0.3349; 0 of 346 port registers over
+    pass port_skew/func/FF/clk: 0.018059 ns (at most 0.04705), writer.queue[0][40]$_DFFE_PP_/CLK at 0.2207, mean 0.2026; 0 of 346 port registers over
+
+The project's checks all passed: the layout check after placement (58.29%),
+the tree (59.05%) and on the final database (59.31%, 4.16% SLVT); the clock
+report (TT clock pin slew 32.2 ps at worst over 18,475 pins, 749 hold buffers,
+the worst SRAM input hold 11.2 ps); the scan shift check (eight chains of
+2,309 flops, each pattern returned inverted after 2,309 cycles); the
+four-state simulation; and the hand-off views and their check.
+
+=========================  ======================  ======================  ======================
+figure                     ``release_1_1_clean``   ``release_1_2``         ``release_1_2_cts``
+=========================  ======================  ======================  ======================
+verdict                    SIGNOFF PASS            SIGNOFF FAIL            SIGNOFF PASS
+setup at SS                +3.911 ps               +9.181 ps               +14.660 ps
+hold at FF, worst          +2.127 ps               +0.188 ps               +2.151 ps
+port skew, worst corner    44.1 ps at FF           77.2 ps at FF (fail)    19.5 ps at SS
+clock pin slew at TT       28.2 ps                 33.6 ps                 32.2 ps
+IR drop, worst rail        2.36%                   2.35% on VSS            2.35% on VSS, 1.34% on VDD
+power at TT                102.0 mW                104.6 mW                104.6 mW
+cell area                  17,355.4 um2            17,813 um2              17,812.7 um2
+wire                       834,321 um              851,117 um              852,413 um
+synthesized cells          134,746                 137,922                 137,922
+final cells                145,007                 148,558                 148,548
+=========================  ======================  ======================  ======================
+
+Power, IR drop and the SRAM timing rest on the SRAMs' typical-only views and
+are estimates.
+
+Port buffers away from their pins
+---------------------------------
+
+Global placement puts one buffer at each port before its timing-driven pass,
+and that pass then moves the buffers with the logic. On the placed database
+that both runs share, 87 of the 263 signal ports have their nearest cell more
+than 25 um from the pin and 2 more than 100 um, counted from the cell's origin
+to the pin's centre in x plus y: ``mac_data[20]``'s
+``output1140`` at 141.2 um (the port that the hold ECO sizes up) and
+``mac_data[22]``'s buffer at 117.6 um, and the ``fft_data`` input buffers at
+about 70 um. Every port budget is met at sign-off, but the port timing
+depends on where the logic lands. Holding the port buffers in place through
+the second global placement needs a new layout run and was not tried.
+
+Not done: the flow's routed timing (+14.7 ps, hold +2.2 ps at the hold ECO)
+was not compared path by path with sign-off's (+14.660 ps, +2.151 ps).

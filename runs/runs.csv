@@ -88,3 +88,4 @@ release_1_1_first,release 1.1 (134746 cells),make signoff from a clean clone of 
 release_1_1,release 1.1 (134746 cells),make signoff at ca53b10 on the build folder of release_1_1_first (stages to the swap ECO up to date; hold ECO to sign-off built; 1 h 18 min),3.9,0.0,2.1,0,0,145007,,SIGNOFF PASS with 29 checks; die 54967 um2; port skew 44.1 ps; TT clock slew 28.2 ps; IR 2.36%; power 102.0 mW (estimate); 3 leaf buffers to SL and 28 hold buffers; hold ECO router peak 39006 MB
 release_1_1_clean,release 1.1 (134746 cells),make signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record from a clean clone of ecada28 and an empty build folder (release 1.1; 4 h 22 min),3.9,0.0,2.1,0,0,145007,,SIGNOFF PASS with 29 checks; project checks passed; final DEF and netlist byte-identical to release_1_1; 82 of 83 sign-off figures equal (RTL simulation time differs); runs/signoff.csv written unchanged; die 54967 um2; router peak 40000 MB (detailed route) and 39088 MB (hold ECO); sign-off 40 min at 11 jobs
 release_1_2,release 1.2 (137922 cells),make signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record from a clean clone of b650e05 and an empty build folder; swap ECO stopped on an output port; continued at a4c5ac7 and 9c5b6b1 from the swap ECO and the hold ECO,9.2,0.0,0.2,0,0,148558,,SIGNOFF FAIL on clocks with 28 checks passed (port skew 68.2 ps at SS and 77.2 ps at FF against 47.05 at taps[3].sram.chip_enable_q); project scan check failed on chain 6 (restitch fork; flow fixed at 25d5e9f); output1140 sized to BUFx4 for mac_data[20] slew; router peak 40678 MB
+release_1_2_cts,release 1.2 (137922 cells),make signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record with the flow of 9380b00 and checks at 4086d28 from the clock tree on release_1_2's placed database (a fresh make to placement at 9380b00 reproduced it byte for byte),14.7,0.0,2.2,0,0,148548,17812.7,SIGNOFF PASS with 29 checks; project checks passed (scan chains 8 x 2309 flops); port skew 19.5 ps at SS; TT clock slew 32.2 ps; IR 2.35% (estimate); power 104.6 mW (estimate); no leaf swap and no hold buffer in the hold ECO; output1140 sized to BUFx4; router peak 39750 MB

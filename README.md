@@ -9,27 +9,28 @@ quality weight, keeps the minislot taps current by LMS, and tells the MAC when
 a user's pre-equalizer should be adjusted. It is hardened as one flat ASAP7
 block, `upt`, with one clock `clk` at 1.0625 GHz and ten single-port SRAMs.
 
-![Routed layout of release 1.1's final database (run `release_1_1`, flow of commit ca53b10, the same layout as `release_1_1_clean`'s; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed.png)
+![Routed layout of release 1.2's final database (run `release_1_2_cts`, commit 4086d28; picture written by flow/report.tcl at the final stage and reduced to 900 pixels by ImageMagick's convert): symbol buffer north-west, loop state and taps south-east, minislot map south-west, FFT port west, demapper port east](doc/upt_routed_1_2.png)
 
-Release 1.2 changes the pass sequencer so that every split of a
-238-minislot symbol among users meets 1,390 cycles a symbol when no symbol is
-on the same channel as the symbol before it (control unit tests, RTL of commit
-b650e05; every testbench run bit-exact). **It is not
-signed off.** Its layout run `release_1_2` (record `runs/release_1_2.rst`,
-picture `doc/upt_routed_1_2.png`) built every stage to GDS on release 1.1's
-outline, and the sign-off command passed 28 checks (setup +9.181 ps at SS,
-hold +0.188 ps, 0 router violations, routing, DRC, LVS, equivalence,
-gate-level simulation, the bench, IR drop 2.35% and power 104.6 mW, both
-estimates) but failed its clocks check, with port skew of
-68.2 ps at SS and 77.2 ps at FF against 47.05 ps at three SRAM pin registers
-that end scan chains, and the project's scan shift check failed on chain 6,
-which the clock tree stage's restitch left forked. The restitch is fixed at
-commit 25d5e9f and traced on that run's placed database, and the port skew is
-open; both wait for a new layout run from the clock tree. Both stand in
-`signoff/pending`. The signed-off layout is release 1.1's, of the RTL before
-this change.
+Release 1.2 is signed off: **SIGNOFF PASS** with 29 checks passed and every
+one of the project's own checks passing, on release 1.1's die of 285.930 by
+192.240 um (54,967 um2). It changes the pass sequencer so that every split of
+a 238-minislot symbol among users meets 1,390 cycles a symbol when no symbol
+is on the same channel as the symbol before it (control unit tests, RTL of
+commit b650e05; every testbench run bit-exact, `bench_symbol_cycles` 1,171).
+It rests on run `release_1_2_cts` (record `runs/release_1_2.rst`): `make
+signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record` at commit 4086d28,
+built from the clock tree on the placed database of the earlier run
+`release_1_2`, which a fresh make to placement from an empty build folder at
+9380b00 reproduced byte for byte. Setup is met with 14.66 ps to spare at SS
+and hold with 2.15 ps at FF in both modes, port skew is 19.5 ps against
+47.05 ps, clock pin slew 32.2 ps at TT, and IR drop (2.35% on VSS) and power
+(104.6 mW at TT) are estimates on the SRAMs' typical-only views. The earlier
+run `release_1_2` failed sign-off on port skew at SRAM chip-enable registers
+that began or ended scan chains, and the project's scan check on chain 6; the
+tree stage now chooses each chain's ends by clock arrival (design review P4
+and P5). Release 1.1's layout of the earlier RTL is `doc/upt_routed.png`.
 
-Release 1.1 is signed off: **SIGNOFF PASS** with 29 checks passed and the
+Release 1.1 is signed off too: **SIGNOFF PASS** with 29 checks passed and the
 project's own checks passing, on a die of 285.930 by 192.240 um (54,967 um2,
 10.3% smaller than release 1.0's and under the 55,000 um2 goal), with every
 target of release 1.0 kept. It rests on run `release_1_1_clean`: one
@@ -44,7 +45,8 @@ ecada28 keeps unchanged), and its sign-off figures are the same. Release 1.0
 |---|---|---|---|---|---|---|---|
 | 1.0 | 19f3e9f | `release_signoff` | 61,246 | 136,116 synthesized, 142,031 final | +2.5 ps | +2.1 ps | SIGNOFF PASS |
 | 1.1 | ecada28 (flow of ca53b10, RTL frozen at c92f75e) | `release_1_1_clean` | 54,967 | 134,746 synthesized, 145,007 final | +3.9 ps | +2.1 ps | SIGNOFF PASS |
-| 1.2 | 9c5b6b1 (RTL of b650e05) | `release_1_2` | 54,967 | 137,922 synthesized, 148,558 final | +9.2 ps | +0.2 ps | SIGNOFF FAIL (clocks: port skew); project scan check failed |
+| 1.2 | 4086d28 (flow of 9380b00, RTL of b650e05) | `release_1_2_cts` | 54,967 | 137,922 synthesized, 148,548 final | +14.7 ps | +2.2 ps | SIGNOFF PASS |
+| 1.2, first run | 9c5b6b1 (RTL of b650e05) | `release_1_2` | 54,967 | 137,922 synthesized, 148,558 final | +9.2 ps | +0.2 ps | SIGNOFF FAIL (clocks: port skew); project scan check failed |
 
 Release 1.0 rests on run `release_signoff`: one `make signoff` from a clean
 checkout of commit 19f3e9f and an empty build folder, on a machine of 48.3 GB
@@ -56,8 +58,7 @@ gatesim, rtl, clocks, ir, power and record. The project's own checks passed in
 the same run, and the hand-off views were built from its final database and
 passed their check. Release 1.0 stays buildable from its commit.
 
-`signoff/pending` holds two rows for release 1.2's layout (the port skew and
-scan chain 6 above) and one of the project's own, no sign-off item. The
+`signoff/pending` holds one row, of the project's own and no sign-off item. The
 interface specification (Throughput) promises 1,390 cycles a symbol when no
 symbol is on the same channel as the symbol before it, as the requirements'
 16 channels give them, since such a symbol starts its pilot pass only when
@@ -105,35 +106,38 @@ utilization, within the floorplan check's point of 56%.
 Release 1.0's figures come from its run `release_signoff` (flow of commit
 19f3e9f, record `runs/release_1_0.rst`) unless marked. Release 1.1's come from
 its run `release_1_1_clean` (commit ecada28, record `runs/release_1_1.rst`),
-which equal those of the earlier build `release_1_1`, unless marked.
+which equal those of the earlier build `release_1_1`, unless marked. Release
+1.2's come from its run `release_1_2_cts` (commit 4086d28, record
+`runs/release_1_2.rst`), with the control unit tests' rows on the RTL of
+b650e05.
 Sign-off figures are at SS for setup and FF for hold; figures that rest on the
 SRAMs' typical-only views are estimates.
 
-| target | specification | release 1.0 | release 1.1 |
-|---|---|---|---|
-| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready` | met: setup +3.9 ps at SS (+122.3 ps at TT, +168.9 ps at FF) |
-| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | met: +2.1 ps at FF, +8.7 ps at TT, +18.0 ps at SS, in both modes (after 28 hold buffers of the hold ECO) |
-| flow's routed timing against sign-off | within a few ps | the ECO and the final report read +3.2 ps and +2.1 ps against sign-off's +2.5 ps and +2.1 ps (design review L13) | the hold ECO read +3.91 ps and +2.13 ps against sign-off's +3.911 ps and +2.127 ps |
-| throughput | at most 1,390 cycles a symbol | 1,245 (`+case=workload`); 1,459 when every symbol is one user's (listed in `signoff/pending`) | 1,245.5; 1,458 when every symbol is one user's (listed) |
-| fine phase loop | at most 12 cycles | 10 (lane assertion) | 10 (lane assertion) |
-| testbench | every run passes | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists |
-| coverage | 90% lines and branches | 99.7% and 99.3% | 99.7% and 99.3% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (survivors 6, 99, 104) | 30 of 30 and 18 of 20 (survivors 99, 104), listed in `doc/verification.rst` |
-| netlist against RTL | every register pairs | every item of rtl and equiv passes on the final database | every item of rtl and equiv passes on the final database |
-| size | about 48,000 cells; sign-off bar 144,000 synthesized | 136,116 synthesized, 142,031 final | 134,746 synthesized (17,869 flops against 20,622), 145,007 final |
-| starting utilization | 56% | 55.88% at the floorplan, 57.52% on the final database | 56.1% at the floorplan, 58.45% on the final database |
-| outline | about 3:2; 61,246 um2 at most (1.0), 55,000 um2 (1.1 goal) | die 301.644 by 203.040 um (61,246 um2) | die 285.930 by 192.240 um (54,967 um2, 10.3% smaller) |
-| SLVT share | at most 28% of cells | 0.85% on the final database | 3.96% on the first run's final database (layout check); the hold ECO added 3 SL clock buffers |
-| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place on the final database (126 of them up to 228 um from their columns, design review A14) | 3,936 of 3,936 in place after placement, the tree and on the final database (868 pin registers, 3,068 of the lanes and tap path) |
-| clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | met: 28.2 ps; port skew 44.1 ps at FF and 39.6 ps at SS (at most 47.05) after the hold ECO sped 3 leaf buffers up (design review A15, A16) |
-| SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | lead 5.1 to 40.6 ps at SS before the hold ECO (first run's clock report); 28 SRAM inputs buffered by the hold ECO; hold met at FF (estimates) |
-| hold buffers | few | 1,728 | 865 on the final database (clock report of `release_1_1_clean`'s database): 226 on scan hops, 28 on SRAM inputs (all from the hold ECO), 611 functional |
-| slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | met (electrical passes at every corner) |
-| detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | pass: 0 router violations, sign-off routing, drc and lvs clean |
-| router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | peak 40,000 MB of 48.3 GB (jemalloc; 40,045 MB in `release_1_1_first`); the hold ECO's router 39,088 MB |
-| CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 17 s at 8 threads on b4abe12, from a fresh clone with an empty HOME and the machine otherwise idle |
-| IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | 2.36% (16.5 mV) on the worst rail (estimate) |
-| power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | 102.0 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) |
+| target | specification | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|---|
+| clock | 1.0625 GHz (941 ps) | met: setup +2.5 ps at SS (+85.3 ps at TT, +127.8 ps at FF) on a path from `mac_ready` | met: setup +3.9 ps at SS (+122.3 ps at TT, +168.9 ps at FF) | met: setup +14.7 ps at SS (+132.9 ps at TT, +177.4 ps at FF) |
+| hold | met at SS and FF | met: +2.1 ps at FF, +8.2 ps at TT, +15.9 ps at SS, in both modes | met: +2.1 ps at FF, +8.7 ps at TT, +18.0 ps at SS, in both modes (after 28 hold buffers of the hold ECO) | met: +2.2 ps at FF, +10.0 ps at TT, +16.9 ps at SS, in both modes (no hold buffer from the hold ECO) |
+| flow's routed timing against sign-off | within a few ps | the ECO and the final report read +3.2 ps and +2.1 ps against sign-off's +2.5 ps and +2.1 ps (design review L13) | the hold ECO read +3.91 ps and +2.13 ps against sign-off's +3.911 ps and +2.127 ps | the hold ECO read +14.66 ps and +2.15 ps against sign-off's +14.660 ps and +2.151 ps |
+| throughput | at most 1,390 cycles a symbol | 1,245 (`+case=workload`); 1,459 when every symbol is one user's (listed in `signoff/pending`) | 1,245.5; 1,458 when every symbol is one user's (listed) | 1,171 (bench); control unit tests 1,373.2 at worst with the channels interleaved; 1,536.7 with every symbol on one channel, outside the condition (listed) |
+| fine phase loop | at most 12 cycles | 10 (lane assertion) | 10 (lane assertion) | met (lane assertion in every bench run; lanes unchanged) |
+| testbench | every run passes | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | 15 of 15 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists |
+| coverage | 90% lines and branches | 99.7% and 99.3% | 99.7% and 99.3% | 99.7% and 99.3% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 (survivors 6, 99, 104) | 30 of 30 and 18 of 20 (survivors 99, 104), listed in `doc/verification.rst` | 30 of 30 and 18 of 20 (survivors 99, 104 again) |
+| netlist against RTL | every register pairs | every item of rtl and equiv passes on the final database | every item of rtl and equiv passes on the final database | every item of rtl and equiv passes on the final database |
+| size | about 48,000 cells; sign-off bar 144,000 synthesized | 136,116 synthesized, 142,031 final | 134,746 synthesized (17,869 flops against 20,622), 145,007 final | 137,922 synthesized (18,472 flops), 148,548 final |
+| starting utilization | 56% | 55.88% at the floorplan, 57.52% on the final database | 56.1% at the floorplan, 58.45% on the final database | 56.88% at the floorplan, 59.31% on the final database |
+| outline | about 3:2; 61,246 um2 at most (1.0), 55,000 um2 (1.1 goal) | die 301.644 by 203.040 um (61,246 um2) | die 285.930 by 192.240 um (54,967 um2, 10.3% smaller) | release 1.1's die, 285.930 by 192.240 um (54,967 um2) |
+| SLVT share | at most 28% of cells | 0.85% on the final database | 3.96% on the first run's final database (layout check); the hold ECO added 3 SL clock buffers | 4.16% on the final database (layout check) |
+| sliced registers | every register of the lanes and the tap path, within one site of the plan | 5,920 of 5,920 in place on the final database (126 of them up to 228 um from their columns, design review A14) | 3,936 of 3,936 in place after placement, the tree and on the final database (868 pin registers, 3,068 of the lanes and tap path) | 3,936 of 3,936 in place after placement, the tree and on the final database |
+| clock slew | at most 60 ps at TT | met: 30.5 ps; port skew 34.5 ps at SS (at most 47.05) | met: 28.2 ps; port skew 44.1 ps at FF and 39.6 ps at SS (at most 47.05) after the hold ECO sped 3 leaf buffers up (design review A15, A16) | met: 32.2 ps; port skew 19.5 ps at SS, 18.0 ps at TT, 18.1 ps at FF (at most 47.05), with no leaf swap |
+| SRAM clock lead and input hold | enough for hold at the SRAM inputs | lead 12.3 to 29.7 ps at SS; input hold 5.0 ps at worst with no hold buffer (estimates) | lead 5.1 to 40.6 ps at SS before the hold ECO (first run's clock report); 28 SRAM inputs buffered by the hold ECO; hold met at FF (estimates) | lead 16.0 to 63.3 ps at SS; input hold 11.2 ps at worst with no hold buffer (estimates) |
+| hold buffers | few | 1,728 | 865 on the final database (clock report of `release_1_1_clean`'s database): 226 on scan hops, 28 on SRAM inputs (all from the hold ECO), 611 functional | 749 on the final database: 246 on scan hops, 0 on SRAM inputs, 503 functional |
+| slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | met (electrical passes at every corner) | met: worst 300.1 ps at SS |
+| detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | pass: 0 router violations, sign-off routing, drc and lvs clean | pass: 0 router violations, sign-off routing, drc and lvs clean |
+| router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | peak 40,000 MB of 48.3 GB (jemalloc; 40,045 MB in `release_1_1_first`); the hold ECO's router 39,088 MB | peak 39,750 MB of 48.3 GB (jemalloc); the hold ECO's router 38,777 MB |
+| CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 17 s at 8 threads on b4abe12, from a fresh clone with an empty HOME and the machine otherwise idle | passed in 9 min 16 s at 6 threads on 4086d28, from a fresh clone with an empty HOME, beside the layout run's global route |
+| IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | 2.36% (16.5 mV) on the worst rail (estimate) | 2.35% (16.5 mV) on VSS, 1.34% on VDD (estimate) |
+| power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | 102.0 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | 104.6 mW at TT on the workload, 49.3 mW of it in the SRAMs (estimate) |
 
 Of the findings of the reading of the routed pass (design review L1 to L14),
 these are shown closed by runs: the flow's routed timing agrees with sign-off
@@ -165,6 +169,13 @@ the static drop on the smaller die (A12, 2.36%), the even lane's stage-5 tap
 (A13, setup met), the sign-off record, the slice plan table and the
 integration notes for 1.1. The die leaves 33 um2 under the 55,000 um2
 goal, so an RTL change that adds cells needs a saving beside it.
+
+Open for release 1.2: the router's headroom (39,750 MB of 48.3 GB in
+`release_1_2_cts`), the port buffers that the timing-driven placement moves
+away from their pins (design review P6), and symbols on the same channel as
+the symbol before it, which fall outside the throughput condition (listed in
+`signoff/pending`). Closed by `release_1_2_cts`: the port skew at the scan
+chain ends (P5) and the forked chain 6 (P4).
 
 ## Use
 
