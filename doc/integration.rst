@@ -10,34 +10,38 @@ configuration readback to the MAC. The chip carries two instances, each
 serving eight upstream ports, and both use the same views.
 
 The block is one flat ASAP7 hard macro with one clock ``clk`` at 1.0625 GHz
-(941 ps), about 135,000 synthesized cells and ten fakeram SRAMs. Its outline
-in release 1.1 is 285.930 by 192.240 um (release 1.0: 301.644 by 203.040 um)
-and never grows. Clock, reset and scan pins are on
+(941 ps), about 138,000 synthesized cells and ten fakeram SRAMs. Its outline
+in release 1.2 is 285.930 by 192.240 um, as in release 1.1 (release 1.0:
+301.644 by 203.040 um), and never grows. Clock, reset and scan pins are on
 the south edge.
 
-Release 1.1 (commit ecada28, with the flow of commit ca53b10) is signed off
-by run ``release_1_1_clean`` (run record "Release 1.1"), one ``make signoff``
-from an empty build folder: SIGNOFF PASS with 29 checks passed, setup met with
-3.9 ps to spare at SS and hold with 2.1 ps at FF in both modes, and the
-project's own checks passing, the hand-off views with their check among them.
-Its layout and hand-off views are the same as those of the earlier build
-``release_1_1`` (byte for byte, but for the GDS's write dates), so the figures
-below, read from ``release_1_1``, hold for both runs.
-
-Release 1.2 changes the pass sequencer for throughput on the same outline and
-pins, but its first layout (run ``release_1_2``) is not signed off, so these
-notes describe release 1.1's layout. The interface specification's rules on
-runs, reset and the adjustment records apply to both.
+Release 1.2 changes the pass sequencer for throughput on release 1.1's outline
+and pins. It is signed off by run ``release_1_2_cts`` (run record "Release
+1.2") at commit 4086d28, which builds the RTL of commit b650e05 with the flow
+of commit 9380b00: SIGNOFF PASS with 29 checks passed and five with nothing to
+judge, setup met with 14.7 ps to spare at SS and hold with 2.2 ps at FF in
+both modes, and the project's own checks passing, the hand-off views with
+their check among them. The run took its placed database from the first
+release 1.2 run, ``release_1_2``, which a fresh make from synthesis to
+placement at commit 9380b00 gives again byte for byte, and built every stage
+from the clock tree on. The figures below are read from ``release_1_2_cts``,
+and these notes describe its layout. The interface specification's rules on
+runs, reset and the adjustment records apply to both releases.
 
 Ports
 -----
 
-Every output comes from a register beside its pin, and the data inputs go
-straight to registers beside their pins. ``fft_valid`` also drives the write
-enables of the input queue, and ``dmp_ready`` and ``mac_ready`` drive the load
-enables of their output registers and skid buffers directly, so these three
-have the longest paths inside the block. The fields of each port are given in
-the interface specification (Input beats, Output beats, Records).
+Every output is driven by a register through an inverter and buffers only,
+and each data input passes a few gates of the input queue's write logic on its
+way to a register. ``fft_valid`` also drives the write enables of the input
+queue, and ``dmp_ready`` and ``mac_ready`` drive the load enables of their
+output registers and skid buffers directly, so these three have the longest
+paths inside the block. Placement does not keep the port registers and their
+buffers beside the pins (design review, finding P6). The ``dmp_data``
+registers, for example, stand 144 to 175 um from their pins in x plus y, and
+that wire is part of the block's own delay under Port timing. The fields of
+each port are given in the interface specification (Input beats, Output
+beats, Records).
 
 .. list-table::
    :header-rows: 1
@@ -49,11 +53,11 @@ the interface specification (Input beats, Output beats, Records).
    * - FFT input
      - ``fft_valid`` (in, 1), ``fft_ready`` (out, 1), ``fft_data`` (in, 85)
      - west, M4
-     - y = 76.6 to 84.9 um, inside y = 46.18 to 104.08 um
+     - y = 75.4 to 84.4 um, inside y = 46.18 to 104.08 um
    * - demapper output
      - ``dmp_valid`` (out, 1), ``dmp_ready`` (in, 1), ``dmp_data`` (out, 90)
      - east, M4
-     - y = 88.2 to 108.0 um, inside y = 88.16 to 190.24 um
+     - y = 93.0 to 115.8 um, inside y = 88.16 to 190.24 um
    * - MAC record port
      - ``mac_valid`` (out, 1), ``mac_ready`` (in, 1), ``mac_data`` (out, 64)
      - north, M5
@@ -111,34 +115,36 @@ clock-to-output counted from the mean clock arrival.
 =================  ======================  ===========================  =====================
 ports              setup slack at SS (ps)  block's own part at SS (ps)  hold slack at FF (ps)
 =================  ======================  ===========================  =====================
-``fft_data`` in    207.8                   323.2                        3.8
-``fft_valid`` in   53.0                    478.0                        21.1
-``fft_ready`` out  279.3                   251.7                        101.9
-``dmp_ready`` in   76.2                    454.8                        46.8
-``dmp_valid`` out  166.3                   364.7                        153.3
-``dmp_data`` out   101.8                   429.2                        136.5
-``mac_ready`` in   31.7                    359.3                        41.9
-``mac_valid`` out  150.2                   240.8                        107.8
-``mac_data`` out   92.3                    298.7                        93.8
-``rst_n`` in       203.5                   237.5                        39.4
+``fft_data`` in    175.6                   355.4                        4.8
+``fft_valid`` in   23.4                    507.6                        32.0
+``fft_ready`` out  243.9                   287.1                        116.6
+``dmp_ready`` in   30.0                    501.0                        56.5
+``dmp_valid`` out  105.0                   426.0                        195.9
+``dmp_data`` out   107.0                   424.0                        129.2
+``mac_ready`` in   34.6                    356.4                        20.0
+``mac_valid`` out  155.8                   235.2                        109.5
+``mac_data`` out   93.3                    297.7                        91.5
+``rst_n`` in       222.4                   218.6                        26.2
 =================  ======================  ===========================  =====================
 
 Sign-off's timing reports give the slack of each output but not of each
-input, so every port was timed with OpenROAD once for each corner on the
-final database of ``release_1_1``, with that corner's Liberty, the final SPEF
-(the same parasitics as sign-off's own extraction) and the functional SDC.
-The SPEF is read before the SDC, as sign-off reads it, so the budgets count
-from the same register. The worst setup and hold slacks of these
-sessions (+3.911 ps at SS, +2.127 ps at FF) equal those of the sign-off
-report of ``release_1_1``. The port timing that the views' check
-compares with the Liberty views cannot give these margins, because it is
-counted from the clock edge at ``clk`` with no derate, uncertainty or budget.
+input, so every port was timed in one OpenROAD session on the final database
+of ``release_1_2_cts``, with the SS and FF Liberty, the final SPEF (the same
+parasitics as sign-off's own extraction) and the functional SDC. The SPEF is
+read before the SDC, as sign-off reads it, so the budgets count from a
+register chosen the same way. For each port in the table, the session's worst
+slack is 0.24 to 0.26 ps above the worst that sign-off's timing shows for an
+output and as much below it for an input, at both corners. The port
+timing that the views' check compares with the Liberty views cannot give
+these margins, because it is counted from the clock edge at ``clk`` with no
+derate, uncertainty or budget.
 
-Note that ``fft_data`` holds by only 3.8 ps at FF and ``mac_ready`` has
-31.7 ps of setup at SS, so the FFT and the MAC must meet their budgets in
-full. The FFT source must also be able to hold its output for
-about one symbol, because a frame's last symbol or a configuration packet can
-keep ``fft_ready`` low that long (interface specification, Throughput).
+Note that ``fft_data`` holds by only 4.8 ps at FF, and ``fft_valid``,
+``dmp_ready`` and ``mac_ready`` have 23.4, 30.0 and 34.6 ps of setup at SS, so
+the FFT, the demapper and the MAC must meet their budgets in full. The FFT
+source must also be able to hold its output for about one symbol, because a
+frame's last symbol or a configuration packet can keep ``fft_ready`` low that
+long (interface specification, Throughput).
 
 Clock
 -----
@@ -151,53 +157,55 @@ tapped from the tree at the input of the buffer that drives the leaf buffer of
 its pin registers, so that the SRAM is clocked ahead of them.
 
 A pin within 40 um of that buffer gets one tap buffer halfway to it, which in
-release 1.1 is only the loop state's (24.9 um away). The other nine pins lie
-45.2 to 138.7 um away, and each gets two tap buffers, ``clkbuf_sram_N_trunk``
+release 1.2 is only the minislot map's (36.2 um away). The other nine pins lie
+45.9 to 159.8 um away, and each gets two tap buffers, ``clkbuf_sram_N_trunk``
 beside that buffer and ``clkbuf_sram_N`` beside the pin. The long wire
-between them is then a clock net on M4 to M7, and the net on the pin stays
-short (13.2 um at most), which keeps the SRAM clock pins at 21.1 to 31.9 ps of
-slew at TT (design review, finding A15). The tree stage also moves any
-register that the tree builder leaves on a trunk net to the nearest leaf net
-below it, which it did for three registers in release 1.1.
+between them is then a clock net on M4 to M7, and the routed net on the pin
+stays short (15.2 um at most, against 19.2 um for the minislot map's single
+tap buffer), which keeps the SRAM clock pins at 20.1 to 40.6 ps of slew at TT
+(design review, finding A15). The tree stage also moves any register that the
+tree builder leaves on a trunk net to the nearest leaf net below it, which it
+did for two registers in release 1.2.
 
-Sign-off's timing in ``release_1_1`` gave these insertion delays from the
+Sign-off's timing in ``release_1_2_cts`` gave these insertion delays from the
 ``clk`` pin to the register clock pins, each taken midway between its early
 and late arrival:
 
 ==================  =========  ========================  =================================
-corner              mean (ps)  17,869 registers (ps)     346 port registers, from the mean
+corner              mean (ps)  18,472 registers (ps)     346 port registers, from the mean
 ==================  =========  ========================  =================================
-SS, 0.63 V, 100 C   341.3      313.3 to 393.1            within 39.6 ps
-TT, 0.7 V, 25 C     252.2      228.3 to 302.5            within 41.2 ps
-FF, 0.77 V, 0 C     205.2      184.2 to 255.9            within 44.1 ps
+SS, 0.63 V, 100 C   334.9      309.4 to 419.2            within 19.5 ps
+TT, 0.7 V, 25 C     248.4      225.6 to 332.4            within 18.0 ps
+FF, 0.77 V, 0 C     202.6      180.8 to 288.5            within 18.1 ps
 ==================  =========  ========================  =================================
 
 Sign-off times ``clk`` as driven by a ``BUFx2_ASAP7_75t_R``, like every other
 input, so that cell's delay into the tree's root buffer is part of these
-figures. The skew over all registers is 79.8 ps at SS, and sign-off holds the
-port registers within 5% of the period (47.05 ps) of the mean at every
-corner. The 330 registers of the functional ports lie within 19.2 ps of the
-mean at SS and 15.8 ps at FF. The largest offsets are on the registers of the
-scan ports, which shift at 100 MHz, and the latest is
-``taps[3].sram.chip_enable_q``, the flop that drives ``scan_out[7]``, 39.6 ps
-after the mean at SS and 44.1 ps at FF. The hold ECO stage moved its leaf
-buffer, and those of the chip-enable registers of ``taps[0]`` and
-``taps[1]``, from the L to the SL flavour, because the flow's timing put them
-more than 42 ps after the mean at SS (design review, finding A16). The flow's
-own clock report in the same run, with the SDC's 5% derates, gives 337.9 to
-425.4 ps late at SS and 170.3 to 235.4 ps early at FF.
+figures. The skew over all registers is 109.8 ps at SS, and sign-off holds
+the port registers within 5% of the period (47.05 ps) of the mean at every
+corner. The largest offsets are on functional port registers, 19.5 ps after
+the mean at SS (``output_stage.out_data_q[53]``, a demapper output register)
+and 18.1 ps at FF (``writer.queue[0][40]``, in the input queue). The 16
+registers of the scan ports lie within 14.6 ps of the mean at SS and 9.9 ps
+at FF, because the tree stage chooses the ends of each chain by clock arrival
+(see Scan, and design review, finding P5). The hold ECO stage, which moves
+the leaf buffer of a port register more than 42 ps after the mean at SS by
+the flow's timing to a faster flavour (design review, finding A16), found no
+such register and changed no leaf buffer. The flow's own clock report in the
+same run, with the SDC's 5% derates, gives 334.0 to 454.2 ps late at SS and
+167.4 to 265.0 ps early at FF.
 
 Every input and output delay in the SDC counts from the clock at the block's
 registers, not at its ``clk`` pin. The sign-off tool's ``at_mean_arrival``
 procedure picks the register whose clock arrival is nearest the mean and
 makes it the delays' reference pin. The functional hand-off SDC names one
-such register for both corners directly (``tap_updater.answer_state[60]``,
+such register for both corners directly (``loop_filter.slot_state[3][8]``,
 within 0.1 ps of the mean at SS and at FF in the timing of
-``release_1_1``), since that procedure is not part of the views. The
-shift SDC names ``state_arbiter.history1_data[76]``, 1.5 ps after the mean
-at SS. For example, the 380 ps on ``fft_data`` means that the data must be at
-the pin 380 ps after the clock reaches the block's registers, which at SS is
-721.3 ps after the clock edge at ``clk``.
+``release_1_2_cts``), since that procedure is not part of the views. The
+shift SDC names ``tap_updater.open_first[7]``, 0.3 ps after the mean at SS.
+For example, the 380 ps on ``fft_data`` means that the data must be at the
+pin 380 ps after the clock reaches the block's registers, which at SS is
+714.9 ps after the clock edge at ``clk``.
 
 For the top, this means that its registers on the port paths get the full
 budgets only when they are clocked together with the block's registers, so
@@ -205,22 +213,25 @@ the chip's tree must reach each instance's ``clk`` pin one insertion delay
 ahead of them. Any difference moves from one side of the budget to the other.
 A chip register clocked 20 ps after the block's registers leaves 360 ps for
 an input to the FFT port and 400 ps for an output of the demapper port, and
-its hold margins move the other way. The insertion delay is 341.3 ps at SS
-and 205.2 ps at FF with the ``BUFx2`` on ``clk``, and the chip's own driver
+its hold margins move the other way. The insertion delay is 334.9 ps at SS
+and 202.6 ps at FF with the ``BUFx2`` on ``clk``, and the chip's own driver
 changes it by the difference between the two. A chip tree will not scale the
 same way between corners, so the balance holds at one corner only.
 
 The Liberty views built from this database carry the insertion delay in their
-arcs from ``clk`` (237.1 to 330.4 ps at SS and 155.9 to 238.5 ps at FF,
+arcs from ``clk`` (226.7 to 364.6 ps at SS and 153.8 to 273.9 ps at FF,
 rising) and leave the clock's driving cell out, so the chip's own clock buffer
 is timed once. Timed with OpenROAD on the final database and SPEF, with the
-derates at 1, the register clock pins give exactly these ranges without the
-``BUFx2`` on ``clk``, and 303.9 to 405.1 ps at SS and 179.3 to 263.2 ps at FF
-with it. The ``BUFx2`` therefore adds 67 to 75 ps at SS and 23 to 25 ps at FF.
-The views' delays carry no derate, so the chip's own OCV applies to them. The
-sign-off tool's top level counts only the top's own registers in its skew and
-latency, and it does not compare the budgets of the two levels. The chip's
-flat timing with the block's netlist and SPEF is what shows that they match.
+derates at 1 and the ``BUFx2`` on ``clk``, the register clock pins arrive
+318.1 to 432.6 ps at SS and 176.2 to 279.0 ps at FF. The low ends lie 91.4 ps
+(SS) and 22.4 ps (FF) above the views' and the high ends 68.0 ps and 5.1 ps,
+so the two sets of ranges are not one buffer delay apart. The register clock
+pins were not timed without the ``BUFx2`` for this layout, so its delay is not
+given here. The views' delays carry no derate, so the chip's own OCV applies
+to them. The sign-off tool's top level counts only the top's own registers in
+its skew and latency, and it does not compare the budgets of the two levels.
+The chip's flat timing with the block's netlist and SPEF is what shows that
+they match.
 
 Reset
 -----
@@ -260,12 +271,12 @@ symbol (interface specification, Configuration).
 Scan
 ----
 
-Every register is a scan flop (``SDFHx1``, or ``SDFHx2`` for two that timing
-repair sized up), in eight chains from ``scan_in[i]`` to ``scan_out[i]``. The
-SRAMs are not scanned, but their pin registers are. ``scan_en`` is 0 in func
-and 1 in shift. It also drives the test enable of every clock gate, so the
-gates are open while shifting. No path from ``scan_en`` is timed in either
-mode, so it must have settled before the first edge in its new mode.
+Every register is a scan flop (``SDFHx1``), in eight chains from
+``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not scanned, but their pin
+registers are. ``scan_en`` is 0 in func and 1 in shift. It also drives the
+test enable of every clock gate, so the gates are open while shifting. No
+path from ``scan_en`` is timed in either mode, so it must have settled before
+the first edge in its new mode.
 
 The tester shifts at 100 MHz on ``clk`` (the shift mode's 10 ns period). The
 chains are cut into vertical strips of equal count from west to east. Each
@@ -274,23 +285,32 @@ both of its pins are on the south edge, with chain 0 westmost. Once the tree
 is built, each chain keeps its flops but takes them leaf buffer by leaf
 buffer, which saves the hold buffers that hops between leaves would need.
 
-Every stage inverts, because both flop sizes have only a QN output. A chain
-of odd length therefore returns its pattern inverted, and one of even length
-returns it true. The project's scan shift simulation of the final netlist in
-``release_1_1`` got every pattern back after as many shift cycles as its
+The first and last flops of a chain are port registers, so the tree stage
+chooses them by clock arrival before it restitches. The first flop stays the
+head if its clock arrives within 15 ps of the mean by the stage's own
+estimate, and otherwise the flop within 15 ps that is nearest ``scan_in``
+takes its place. The tail is the flop within 15 ps, on another leaf than the
+head, that is nearest ``scan_out``. The head's leaf goes first and the tail's
+leaf last. In ``release_1_2_cts`` every head and tail lies within 9.5 ps of
+the mean by that estimate. Two heads are SRAM chip-enable registers
+(``minislot_map`` on chain 0 and ``loop_state`` on chain 6), and no tail is.
+
+Every stage inverts, because the flop has only a QN output. A chain of odd
+length therefore returns its pattern inverted, and one of even length returns
+it true. The project's scan shift simulation of the final netlist in
+``release_1_2_cts`` got every pattern back after as many shift cycles as its
 chain has flops:
 
 ==================  =====  =========================
 chains              flops  pattern after the shift
 ==================  =====  =========================
-0, 2 and 5          2,233  inverted
-1, 3, 4, 6, 7       2,234  true
+0 to 7              2,309  inverted
 ==================  =====  =========================
 
-In shift, ``release_1_1`` gives the scan ports 7,629.4 ps of setup slack at
-``scan_in`` and 7,620.3 ps at ``scan_out`` at SS, and 2.6 ps and 68.4 ps of
-hold slack at FF (``scan_in[1]`` and ``scan_out[1]``). The minimum input
-delay is 0 in both modes, so ``scan_in`` holds by the same 2.6 ps in func.
+In shift, ``release_1_2_cts`` gives the scan ports 7,666.2 ps of setup slack
+at ``scan_in`` and 7,613.8 ps at ``scan_out`` at SS, and 9.7 ps and 56.7 ps
+of hold slack at FF (``scan_in[3]`` and ``scan_out[4]``). The minimum input
+delay is 0 in both modes, so ``scan_in`` holds by the same 9.7 ps in func.
 
 Supply and IR drop
 ------------------
@@ -311,14 +331,14 @@ block's drop has to be computed again with the real bump positions.
 
 The limit is 3% static drop per rail (21 mV at 0.7 V), and it is shared
 between the block and the chip, because their drops add. The ir check of
-``release_1_1`` gave the following, with that run's workload power of
-102.0 mW for each instance at TT:
+``release_1_2_cts`` gave the following, with that run's workload power of
+104.6 mW for each instance at TT:
 
 ====  =======================  ========================================  ==========================
 rail  block's drop (estimate)  worst point                               left for the chip's network
 ====  =======================  ========================================  ==========================
-VDD   8.9 mV, 1.28%            clock buffer at (65.93, 109.35) um        12.1 mV, 1.72%
-VSS   16.5 mV, 2.36%           minislot map SRAM at (12.52, 23.40) um    4.5 mV, 0.64%
+VDD   9.4 mV, 1.34%            clock buffer at (58.16, 53.73) um         11.6 mV, 1.66%
+VSS   16.5 mV, 2.35%           minislot map SRAM at (12.52, 23.40) um    4.5 mV, 0.65%
 ====  =======================  ========================================  ==========================
 
 VSS rises more than VDD drops, although it has more feed points, because the
@@ -326,7 +346,7 @@ VSS pads stop at x = 50 and 250 um while the VDD pads reach 25 and 275 um. The
 outer strip on each side is fed on VSS only sideways through the M8 and M9
 straps (design review, finding L9), and the VSS worst point lies in the west
 one, at the minislot map in the south-west corner. The chip should therefore
-plan on 0.64% for its own VSS network up to the bumps over each instance.
+plan on 0.65% for its own VSS network up to the bumps over each instance.
 
 Layers, halos and keep-outs
 ---------------------------
@@ -349,11 +369,12 @@ Views
 
 ``make handoff`` builds the views from the final database under
 ``build/upt/handoff/``. The ones described here were built by
-``release_1_1`` from its final database, beside the sign-off command, and
-they passed their check (run record "Release 1.1", section "Project
-checks"). The check found each Liberty view's 692 arcs within 0.001 ps of the
-block's own port timing, the same outline and 266 pins in the LEF and the
-GDS, and both SDCs readable without the sign-off tool's procedures.
+``release_1_2_cts`` from its final database, beside the sign-off command, and
+they passed their check (run record "Release 1.2", section "Results of
+release_1_2_cts"). The check found each Liberty view's 692 arcs within
+0.001 ps of the block's own port timing, the same outline and 266 pins in the
+LEF and the GDS, and both SDCs readable without the sign-off tool's
+procedures.
 
 ===================================  ============  =====================================================
 file                                 corner, mode  contents and use
@@ -390,17 +411,17 @@ The kit's SRAM Liberty has a typical view only. The SDC derates its delays by
 These figures rest on it and are estimates:
 
 - the timing of every path to and from an SRAM pin inside the block. In the
-  sign-off timing of ``release_1_1``, every SRAM input holds by at least
-  2.1 ps at FF (``taps[3]``, a write-data pin), after the hold ECO stage put
-  one hold buffer in front of each of 28 address, chip-enable and
-  write-enable pins of the tap memories (design review, finding A16). The
-  read data has at least 194.4 ps of setup slack at SS, from
-  ``symbol_buffer[1]`` into the sequencer's pilot queue, which the symbol
-  buffer's reads feed directly (timed with OpenROAD on the final database, as
-  for the port timing). The clock report of the same run puts the SRAMs
-  4.5 (``taps[3]``) to 42.6 ps ahead of the mean of their pin registers at SS,
-  and 2.4 (``taps[3]``) to 28.8 ps ahead at FF.
-- the block's power (102.0 mW at TT, of which 49.1 mW is the SRAMs), since
+  sign-off timing of ``release_1_2_cts``, every SRAM input holds by at least
+  11.2 ps at FF (``minislot_map``, a write-data pin), with no hold buffer on
+  any SRAM pin. The read data has at least 166.0 ps of setup slack at SS,
+  from ``symbol_buffer[2]`` into the sequencer's pilot queue
+  (``sequencer.pilot_minislots``), through the logic that picks each
+  minislot's two pilots out of the read words (timed with OpenROAD on the
+  final database, as for the port timing). The clock report of the same run
+  puts the SRAMs 16.0 (``loop_state``) to 63.3 ps (``symbol_buffer[3]``)
+  ahead of the mean of their pin registers at SS, and 7.2 (``loop_state``) to
+  48.0 ps (``taps[0]``) ahead at FF.
+- the block's power (104.6 mW at TT, of which 49.3 mW is the SRAMs), since
   the SRAMs' power is only what their typical view gives
 - the IR drop above, which rests on the same SRAM power
 
@@ -430,8 +451,9 @@ after the clock tree and on the final layout.
 The plan's table is ``doc/slice_plan.csv``, generated from the flow's plan,
 with one line for each register giving its column, its row and the SRAM pin
 it is aligned with. The plan covers 3,936 registers: 868 SRAM pin registers,
-the 1,936 registers of both lanes and 1,132 of the tap path. The layout checks
-of ``release_1_1`` found all 3,936 within one site (0.054 um) of their places
-after placement, after the clock tree and on the final layout, and the table
-that the views of this database carry equals the committed one. The chip
-needs the plan only if the block is rebuilt or changed by an ECO.
+the 1,936 registers of both lanes and 1,132 of the tap path, and every line
+names an SRAM pin. The layout checks of ``release_1_2_cts`` found all 3,936
+within one site (0.054 um) of their places after placement, after the clock
+tree and on the final layout, and ``doc/slice_plan.csv`` is a copy of the
+table that the views of this database carry. The chip needs the plan only if
+the block is rebuilt or changed by an ECO.
