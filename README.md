@@ -135,7 +135,7 @@ SRAMs' typical-only views are estimates.
 | slew | at most 320 ps (Liberty) | met: worst 303.3 ps at SS | met (electrical passes at every corner) | met: worst 300.1 ps at SS |
 | detailed routing, DRC, LVS | clean | pass: 0 router violations, sign-off routing, drc and lvs clean | pass: 0 router violations, sign-off routing, drc and lvs clean | pass: 0 router violations, sign-off routing, drc and lvs clean |
 | router memory | headroom on a 48 GB machine without a swap file | peak 43.7 GB of 48.3 GB (jemalloc) | peak 40,000 MB of 48.3 GB (jemalloc; 40,045 MB in `release_1_1_first`); the hold ECO's router 39,088 MB | peak 39,750 MB of 48.3 GB (jemalloc); the hold ECO's router 38,777 MB |
-| CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 17 s at 8 threads on b4abe12, from a fresh clone with an empty HOME and the machine otherwise idle | passed in 9 min 16 s at 6 threads on 4086d28, from a fresh clone with an empty HOME, beside the layout run's global route |
+| CI | about 20 minutes | 11 min 13 s at 8 threads on 889d5f9 | passed in 9 min 17 s at 8 threads on b4abe12, from a fresh clone with an empty HOME and the machine otherwise idle | passed in 11 min 13 s at 8 threads on 0ea2b5a, from a fresh clone with an empty HOME and the machine otherwise idle (9 min 16 s at 6 threads on 4086d28 beside the layout run's global route) |
 | IR drop | at most 3% per rail | 1.25% on VDD, 2.40% on VSS (estimate) | 2.36% (16.5 mV) on the worst rail (estimate) | 2.35% (16.5 mV) on VSS, 1.34% on VDD (estimate) |
 | power | no limit | 112.9 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | 102.0 mW at TT on the workload, 49.1 mW of it in the SRAMs (estimate) | 104.6 mW at TT on the workload, 49.3 mW of it in the SRAMs (estimate) |
 
@@ -208,11 +208,12 @@ the four-state simulation for 400 cycles. Other targets:
 detailed router, which runs at `DROUTE_THREADS` (8). `make signoff` runs the
 sign-off command with `SIGNOFF_JOBS` (default `THREADS`) jobs and, beside it,
 the project's checks at `CHECK_THREADS` (4); release 1.0 used
-`make signoff THREADS=8 SIGNOFF_JOBS=11`, 3 h 48 min in all, and release 1.1
-the same (3 h 45 min for its first run). The last CI pass
-took 8 min 26 s at 8 threads on commit 62e6f86, from a fresh clone with an
-empty HOME and the machine otherwise idle, against an aim of about 20
-minutes; synthesis, the power grid and global placement are most of it.
+`make signoff THREADS=8 SIGNOFF_JOBS=11`, 3 h 48 min in all, release 1.1
+the same (3 h 45 min for its first run), and release 1.2's run from the clock
+tree 3 h 38 min. The last CI pass took 11 min 13 s at 8 threads on commit
+0ea2b5a, from a fresh clone with an empty HOME and the machine otherwise idle,
+against an aim of about 20 minutes; synthesis, the power grid and global
+placement are most of it.
 The timing ECO (`make
 eco`, on by default) swaps cells between threshold flavours on the routed
 database, which leaves every pin and wire in place, so it needs no new route:
