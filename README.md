@@ -210,7 +210,7 @@ sign-off command with `SIGNOFF_JOBS` (default `THREADS`) jobs and, beside it,
 the project's checks at `CHECK_THREADS` (4); release 1.0 used
 `make signoff THREADS=8 SIGNOFF_JOBS=11`, 3 h 48 min in all, release 1.1
 the same (3 h 45 min for its first run), and release 1.2's run from the clock
-tree 3 h 38 min. The last CI pass took 11 min 13 s at 8 threads on commit
+tree about 3 h 45 min. The last CI pass took 11 min 13 s at 8 threads on commit
 0ea2b5a, from a fresh clone with an empty HOME and the machine otherwise idle,
 against an aim of about 20 minutes; synthesis, the power grid and global
 placement are most of it.
